@@ -285,7 +285,10 @@ The core applies a set as follows.
   discards the state in flight, writes the initial state into all 469 groups,
   and then processes the ``in_first`` carrier from the initial state.
   ``in_ready`` may be low meanwhile.
-- Two commits before the next ``in_first`` leave only the later set.
+- Two commits before the next ``in_first`` leave only the later set, with
+  the later commit's re-initialise bit.
+- The set applies at the next carrier with ``in_first``, whether or not its
+  index is in range.
 
 A diagonal is initialised to ``INIT_DIAG`` on all four branches and the
 off-diagonal factor to zero.

@@ -1,0 +1,57 @@
+# Interference canceller build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+THREADS ?= 8
+
+export TMPDIR ?= /tmp
+
+.PHONY: all ci cases check-cases bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+
+all: ci
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) model/ccic_cases.py
+
+check-cases:
+	$(PYTHON) model/ccic_cases.py --check
+
+model-test:
+	$(PYTHON) tests/model/test_model.py
+
+engine-test:
+	$(MAKE) -C tests/engine
+
+# Protocol models (outside CI)
+model:
+	bash model/run_murphi.sh
+
+# Bench, coverage and mutants on the RTL of each kit
+BENCH_CHECKS ?= lock,design,bench
+
+bench: bench-ccic bench-ihp
+
+bench-ccic:
+	signoff run signoff/ccic.toml --only $(BENCH_CHECKS) --out build/signoff/ccic.bench
+
+bench-ihp:
+	signoff run signoff/ccic_ihp.toml --only $(BENCH_CHECKS) --out build/signoff/ccic_ihp.bench
+
+include flow/flow.mk
+
+# Constraints and taps before routing
+early: early-ccic early-ihp
+
+early-ccic: build/ccic/3_place.odb
+	signoff run signoff/ccic.toml --early build/ccic/3_place.odb --out build/signoff/ccic.early
+
+early-ihp: build/ccic_ihp/synth.v
+	signoff run signoff/ccic_ihp.toml --early build/ccic_ihp/synth.v --out build/signoff/ccic_ihp.early
+
+# Checks of every landing
+ci: check-cases model-test bench early check-floorplan
+
+clean:
+	rm -rf build/ccic build/ccic_ihp build/signoff
