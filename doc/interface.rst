@@ -136,7 +136,8 @@ Carrier stream
 Both streams use a valid/ready handshake: a transfer happens on a rising edge
 of ``clk`` where valid and ready are both high. The source may raise or hold
 ``in_valid`` regardless of ``in_ready``, and must hold its data while
-``in_valid`` is high and ``in_ready`` low. The block holds ``out_valid`` and
+``in_valid`` is high and ``in_ready`` low, and must not lower ``in_valid``
+before the transfer. The block holds ``out_valid`` and
 the output data until the transfer.
 
 Carriers leave in the order in which they arrived, one output for every
@@ -182,7 +183,8 @@ signal high. Between frames the valid signal is low for at least one cycle.
    * - 7 to 0
      - Register address
 
-Every frame leaves on ``ring_out_*`` two cycles after it arrived, header and
+Every frame leaves on ``ring_out_*`` two cycles after it arrived (a word
+that this node samples on edge n is sampled by the next node on edge n + 2), header and
 data again on consecutive cycles. A write addressed to this node writes the
 register and leaves unchanged. A read addressed to this node leaves with the
 register's value in place of its data word. Frames for other nodes leave
@@ -260,7 +262,11 @@ Registers
      - Diagonal values clamped to the code range since the core's reset,
        saturating at 0xFFFF
 
-Registers 0x02 to 0x05 are written by software and read back as written.
+Registers 0x02 to 0x05 are written by software and read back as written,
+all 16 bits; only the fields above reach the core. Writes to the read-only
+registers are ignored, and bits 15 to 1 of ``COMMAND`` read as 0. While the
+core is in reset, bit 0 of ``COMMAND`` stays high, and a set committed then is
+the first set that the core takes.
 The core works from its own copy of the last committed set, not from these
 registers. ``STATUS``, ``ERRORS`` and ``CLAMPS`` show the core's figures with
 a delay of a few ring cycles.
@@ -285,8 +291,9 @@ The core applies a set as follows.
   discards the state in flight, writes the initial state into all 469 groups,
   and then processes the ``in_first`` carrier from the initial state.
   ``in_ready`` may be low meanwhile.
-- Two commits before the next ``in_first`` leave only the later set, with
-  the later commit's re-initialise bit.
+- Two commits before the next ``in_first`` leave only the later set. A
+  re-initialise request stays pending until it acts, whatever the later
+  commit asks.
 - The set applies at the next carrier with ``in_first``, whether or not its
   index is in range.
 

@@ -58,7 +58,9 @@ class Canceller:
         self.states = [arith.initial_state(self.config.init_diag) for _ in range(GROUPS)]
 
     def commit(self, config, reinitialise=False):
-        # A second commit before the in_first carrier replaces the first whole.
+        # keep a re-initialise request pending across a later commit
+        if self.pending is not None:
+            reinitialise = reinitialise or self.pending[1]
         self.pending = (config, reinitialise)
 
     def state_word(self, group):

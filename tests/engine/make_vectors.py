@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Engine unit test vectors."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import ccic_arith as arith  # noqa: E402
+
+STIMULUS_BITS = 512
+EXPECT_BITS = 512
+
+
+def pack_c(value):
+    re, im, exp = value
+    return ((exp & 0xFF) << 32) | ((im & 0xFFFF) << 16) | (re & 0xFFFF)
+
+
+def pack_samples(samples):
+    word = 0
+    for k, (re, im) in enumerate(samples):
+        word |= ((re & 0xFFF) | ((im & 0xFFF) << 12)) << (24 * k)
+    return word
+
+
+def combiner_inputs(x, h, state):
+    """h^H P h and y as the engine hands them to the combiner."""
+    pairs = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+    u = {pair: arith.u_to_c(state["u"][k]) for k, pair in enumerate(pairs)}
+    dc = [arith.d_to_c(code) for code in state["d"]]
+    xc = [arith.from_int(*value) for value in x]
+    hc = [arith.from_int(*value) for value in h]
+    f = [xc[0]]
+    g = [hc[0]]
+    for j in range(1, 4):
+        f.append(arith.bsum([xc[j]] + [arith.cmul(u[(i, j)], xc[i], conj_a=True) for i in range(j)]))
+        g.append(arith.bsum([hc[j]] + [arith.cmul(u[(i, j)], hc[i], conj_a=True) for i in range(j)]))
+    v = [arith.cmul(dc[i], f[i]) for i in range(4)]
+    q = [arith.cmul(dc[i], g[i]) for i in range(4)]
+    s = [arith.cmul(g[i], q[i], conj_a=True, real_out=True) for i in range(4)]
+    hph = arith.bsum(s)
+    hpx = arith.bsum([arith.cmul(g[i], v[i], conj_a=True) for i in range(4)])
+    if arith.is_zero(hph):
+        return hph, None
+    return hph, arith.cmul(hpx, arith.recip(hph))
+
+
+def config_words(lambda_code, weight_min, out_shift):
+    lam = arith.clamp_lambda(lambda_code)
+    inv = ((1 << 30) // lam) >> 1
+    config = arith.make_config(lambda_code, weight_min, out_shift)
+    assert config["inv_lam"] == (inv, 0, -14)
+    return config, (lam << 48) | (inv << 32) | (weight_min << 16) | (out_shift & 0x1F)
+
+
+class Writer:
+    def __init__(self):
+        self.configs = []
+        self.stimulus = []
+        self.expect = []
+        self.rejected = 0
+
+    def add_config(self, lambda_code, weight_min, out_shift):
+        config, word = config_words(lambda_code, weight_min, out_shift)
+        self.configs.append(word)
+        return len(self.configs) - 1, config
+
+    def carrier(self, config_id, config, slot, state, x, h, load, error=False, index=None, first=False):
+        """Returns the new state, or None when the model rejects the carrier."""
+        if index is None:
+            index = random.randrange(arith.CARRIERS) if not error else random.randrange(arith.CARRIERS, 8192)
+        try:
+            new_state, out, weight, clamps = arith.carrier(x, h, state, config)
+            hph, y = combiner_inputs(x, h, state)
+        except (OverflowError, ValueError):
+            self.rejected += 1
+            return None
+        if error:
+            new_state = state
+            out, weight, clamps = (0, 0), 0, 0
+            hph, y = (0, 0, arith.EXP_ZERO), None
+        flags = int(load) | (int(error) << 1) | (int(first) << 2)
+        stimulus = (config_id << 504) | (flags << 496) | (slot << 488) | (index << 472)
+        stimulus |= arith.pack_state(state) << 216
+        stimulus |= pack_samples(x) << 120
+        stimulus |= pack_samples(h) << 24
+        carrier_word = (out[0] & 0x3FFF) | ((out[1] & 0x3FFF) << 14)
+        check_y = int(y is not None)
+        expect = arith.pack_state(new_state) << 256
+        expect |= pack_c(y if y is not None else (0, 0, arith.EXP_ZERO)) << 216
+        expect |= pack_c(hph) << 176
+        expect |= check_y << 168
+        expect |= clamps << 160
+        expect |= carrier_word << 128
+        expect |= weight << 112
+        self.stimulus.append(stimulus)
+        self.expect.append(expect)
+        return new_state
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "config.hex").write_text("".join(f"{word:016X}\n" for word in self.configs))
+        (folder / "stimulus.hex").write_text("".join(f"{word:0128X}\n" for word in self.stimulus))
+        (folder / "expect.hex").write_text("".join(f"{word:0128X}\n" for word in self.expect))
+        (folder / "count.hex").write_text(f"{len(self.stimulus):08X}\n{len(self.configs):08X}\n")
+
+
+def random_sample(scale=2047):
+    return (random.randint(-scale - 1, scale), random.randint(-scale - 1, scale))
+
+
+def random_state(rng_mode):
+    if rng_mode == "small":
+        u = [(random.randint(-3000, 3000), random.randint(-3000, 3000)) for _ in range(6)]
+    else:
+        u = [(random.randint(-32768, 32767), random.randint(-32768, 32767)) for _ in range(6)]
+    d = [(random.randint(20, 50) << 10) | random.randint(0, 1023) for _ in range(4)]
+    return {"u": u, "d": d}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the engine unit test vectors.")
+    parser.add_argument("--out", default=str(ROOT / "build" / "engine"))
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--random", type=int, default=1200, help="carriers with random states")
+    parser.add_argument("--chains", type=int, default=16, help="chains of carriers on two registers")
+    args = parser.parse_args()
+    random.seed(args.seed)
+    writer = Writer()
+
+    # random states on all four registers, several configurations
+    print("vectors: random carriers")
+    per_config = 100
+    made = 0
+    while made < args.random:
+        lambda_code = random.choice([24576, 32767, 0x7EB8, random.randint(24576, 32767), random.randint(0, 0x7FFF)])
+        weight_min = random.choice([0, 0, random.randint(0x8000, 0xC000), random.randint(0, 0xFFFF)])
+        config_id, config = writer.add_config(lambda_code, weight_min, random.randint(0, 31))
+        count = 0
+        while count < per_config and made < args.random:
+            state = random_state(random.choice(["small", "wide"]))
+            x = [random_sample(random.choice([2047, 2047, 100, 3])) for _ in range(4)]
+            h = [random_sample(random.choice([2047, 2047, 100, 3])) for _ in range(4)]
+            error = random.random() < 0.03
+            if writer.carrier(config_id, config, count % 4, state, x, h, load=True, error=error) is None:
+                continue
+            count += 1
+            made += 1
+
+    # chains: consecutive carriers alternate between two registers and carry their state
+    print("vectors: chains on two registers")
+    for chain in range(args.chains):
+        lambda_code = random.choice([0x7EB8, 24576, 32767, random.randint(24576, 32767)])
+        config_id, config = writer.add_config(lambda_code, random.choice([0, 0x9000]), 11)
+        init_diag = random.choice([0x9000, 0x8000, 0xA000, random.randint(0x7000, 0xB000)])
+        states = [arith.initial_state(init_diag), arith.initial_state(init_diag)]
+        loads = [True, True]
+        length = 40
+        position = 0
+        while position < length:
+            slot = position % 2
+            x = [random_sample() for _ in range(4)]
+            h = [random_sample() for _ in range(4)]
+            error = random.random() < 0.05
+            new_state = writer.carrier(config_id, config, slot, states[slot], x, h, load=loads[slot], error=error,
+                                       first=position == 0)
+            if new_state is None:
+                continue
+            if not error:
+                loads[slot] = False
+            states[slot] = new_state
+            position += 1
+
+    # directed carriers at the limits
+    print("vectors: directed limits")
+    directed = []
+    base = {"u": [(1234, -2345), (-4000, 300), (32767, -32768), (0, 0), (-1, 1), (8191, 8191)],
+            "d": [0x9000, 0xA123, 0x8F00, 0xB3FF]}
+    x_random = [random_sample() for _ in range(4)]
+    h_random = [random_sample() for _ in range(4)]
+    directed.append(("zero x", 0x7EB8, 0, 11, base, [(0, 0)] * 4, h_random))
+    directed.append(("zero h", 0x7EB8, 0, 11, base, x_random, [(0, 0)] * 4))
+    directed.append(("zero x and h", 0x7EB8, 0, 11, base, [(0, 0)] * 4, [(0, 0)] * 4))
+    saturated = {"u": [(32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767), (32767, 0), (0, -32768)],
+                 "d": [0xC000, 0xC000, 0xC000, 0xC000]}
+    directed.append(("saturated u", 0x7EB8, 0, 11, saturated, x_random, h_random))
+    directed.append(("largest d", 0x7EB8, 0, 11, {"u": base["u"], "d": [0xFFFF] * 4}, x_random, h_random))
+    directed.append(("smallest d", 0x7EB8, 0, 11, {"u": base["u"], "d": [0x0000] * 4}, x_random, h_random))
+    directed.append(("mixed d", 0x7EB8, 0, 11, {"u": base["u"], "d": [0xFFFF, 0, 0x9000, 0xFC00]}, x_random, h_random))
+    directed.append(("lambda low clamp", 0, 0, 11, base, x_random, h_random))
+    directed.append(("lambda low", 24576, 0, 11, base, x_random, h_random))
+    directed.append(("lambda high", 32767, 0, 11, base, x_random, h_random))
+    directed.append(("lambda high clamp", 0xFFFF, 0, 11, base, x_random, h_random))
+    directed.append(("weight_min high", 0x7EB8, 0xFFFF, 11, base, x_random, h_random))
+    directed.append(("weight_min low", 0x7EB8, 0x0001, 11, base, x_random, h_random))
+    directed.append(("out_shift 0", 0x7EB8, 0, 0, base, x_random, h_random))
+    directed.append(("out_shift 31", 0x7EB8, 0, 31, base, x_random, h_random))
+    directed.append(("largest samples", 0x7EB8, 0, 11, base, [(-2048, -2048), (2047, 2047), (-2048, 2047), (2047, -2048)],
+                     [(-2048, -2048)] * 4))
+    directed.append(("smallest samples", 0x7EB8, 0, 11, base, [(1, 0), (0, -1), (-1, -1), (1, 1)], [(0, 1)] * 4))
+    for name, lambda_code, weight_min, out_shift, state, x, h in directed:
+        config_id, config = writer.add_config(lambda_code, weight_min, out_shift)
+        if writer.carrier(config_id, config, 0, state, x, h, load=True) is None:
+            print(f"vectors: {name} rejected by the model")
+            continue
+        # weight_min exactly at h^H P h
+        if name == "weight_min low":
+            hph, _ = combiner_inputs(x, h, state)
+            code, _ = arith.c_to_d(hph)
+            for probe in (code, code + 1):
+                config_id, config = writer.add_config(lambda_code, probe & 0xFFFF, out_shift)
+                writer.carrier(config_id, config, 1, state, x, h, load=True)
+
+    writer.write(Path(args.out))
+    print(f"vectors: {len(writer.stimulus)} carriers, {len(writer.configs)} configurations, "
+          f"{writer.rejected} rejected by the model, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
