@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work began, and each fault below was
+shown with a failing case. Rows R1 to R20 come from the review of the plan
+and rows S1 to S5 from a second review of the specification. The fix column
+says how the design now stands, and the last column names the testbench run,
+model, sign-off check or project script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 33 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Carriers 5616 (group 468) and 0 (group 0) are both even. With
+       registers bound to group parity, carrier 0 waits a slot, or 468's
+       update lands where group 0 is read, or 468 is written back stale. A
+       prefetch by pairs has 8 cycles for groups 0 and 1 and can address
+       word 469.
+     - high
+     - Slot phase by issue order. A pool of four state registers, the
+       register named with every issue, written back only after its last
+       update. Group sequence 466/467, 468 alone, 0/1.
+     - ``sequencer.m``, ``pipeline.m``, ``boundary``, ``workload``
+   * - R2
+     - A lane counted as a quarter of the real multiplies needs 68 to 74
+       slots a carrier against 56, so over 95,000 cycles a symbol.
+     - high
+     - A lane is four real 16 x 16 multipliers behind an operand network.
+       The slot table places every product of a carrier in 14 cycles.
+     - slot table check (``model/ccic_slots.py``), ``workload``
+   * - R3
+     - The next carrier's P x holds every lane at its offsets 0 to 3, so
+       P' lands late, and writing it early would spoil this carrier's
+       h^H P h.
+     - medium
+     - The slot table covers both carriers in flight over 28 cycles. Every
+       state read of a carrier comes before its own write, and the last
+       write is at offset 27, seen by the next carrier of the group.
+     - slot table check, ``pipeline.m``, sequencer assertion on pending
+       updates
+   * - R4
+     - y needs a second reciprocal, and the only one folds in 1/lambda.
+       The update needs 1/lambda, which was not configured.
+     - medium
+     - The reciprocal unit takes alpha 1 to 4 and h^H P h. The core derives
+       1/lambda from the committed LAMBDA.
+     - ``workload``, ``config``, ``limits``
+   * - R5
+     - A symbol figure over carriers 0 to 5615 never sees the step from
+       5616 to 0, so a lost slot at every boundary passes.
+     - high
+     - The workload runs two symbols and the start of a third, and the
+       figure spans the second boundary.
+     - ``workload`` (``FIGURE symbol_cycles``), ``boundary``
+   * - R6
+     - After a core reset alone the source offers carrier 3000 while a
+       pair-order prefetch waits for groups 0 and 1. Index 8191 maps onto a
+       real word.
+     - high
+     - Fetch on demand for both waiting carriers ahead of the prediction.
+       An index above 5616 makes no state access, leaves as zero and is
+       counted.
+     - ``sequencer.m``, ``core_reset``, ``errors``
+   * - R7
+     - Initialisation uses the default diagonal before the ring can write
+       it. A core reset returns the core to defaults. A lambda that lands in
+       mid-carrier mixes old and new values.
+     - medium
+     - The core takes a committed set whole, on a commit and on its own
+       request, and applies it before the next ``in_first`` carrier with the
+       engine empty. Initialisation waits for the first set.
+     - ``config``, ``ring``, ``core_reset``
+   * - R8
+     - The synchronisers' flops are on the scan chains, so shifting a 0
+       through them resets the domain.
+     - high
+     - ``test_mode`` bypasses the synchronisers, and the reset pins are
+       inactive in ``shift``.
+     - not yet covered (scan shift simulation)
+   * - R9
+     - A ring reset in mid-transfer clears the payload after the core has
+       seen the request, and the core loads lambda 0.
+     - medium
+     - The payload is held from request to acknowledge and is not cleared
+       by a ring reset. The core keeps its copy.
+     - ``ring_reset``, ``both_resets``, ``crossings``
+   * - R10
+     - Met5 straps sized for the engine alone. The SRAMs roughly double the
+       static drop.
+     - high
+     - About 56 um of met5 per net, derived with every SRAM at 6 mW.
+     - ``ir`` (feeds at the west and east ends of met5)
+   * - R11
+     - The SRAM address and mask pins allow 0.04 ns of transition, which no
+       cell meets at ss, and repair stops on 72 pins.
+     - medium
+     - Mask tied high. A run-time Liberty copy without the limit, a maximum
+       transition in the SDC, and each pin listed with its reason.
+     - ``electrical``
+   * - R12
+     - Utilisation left out the taps that its own definition counts (47%,
+       not 46%).
+     - medium
+     - Taps in the derivation. Trial core 5,460 x 1,093 um, refitted at RTL
+       freeze.
+     - floorplan check (``scripts/check_floorplan.tcl``)
+   * - R13
+     - P rounded to 16 bits goes indefinite at 30 and 40 dB, d reaches the
+       reciprocal at or below zero, r underflows, h = 0 divides by zero and a
+       dead branch grows without bound.
+     - high
+     - The factored state of S1 with block-floating values. LAMBDA clamped,
+       diagonal codes clamped and counted in ``CLAMPS``, zero output when
+       h^H P h is zero or below ``WEIGHT_MIN``.
+     - ``limits``, accuracy runs of the reference model
+   * - R14
+     - After a ring reset the node misses words, takes a data word as a
+       header and can write any register. The same after a reset in
+       mid-frame.
+     - medium
+     - A quiet time of 4 ring cycles. A partial frame is dropped whole, and
+       the node waits for a gap in ``ring_in_valid``.
+     - ``ring_reset``, ``ring``
+   * - R15
+     - An asynchronous reset drops ``in_ready``, ``out_valid`` and
+       ``ring_out_valid`` in mid-cycle.
+     - medium
+     - The outputs fall on a clock edge (see S2).
+     - ``core_reset``, ``ring_reset``, ``both_resets``
+   * - R16
+     - The sky130 SRAM model drives unknown data after each edge and the
+       IHP model holds, so a late capture passes on one kit. Icarus cannot
+       compile the sky130 model as shipped.
+     - medium
+     - Capture registers inside each kit wrapper. The four-state run uses a
+       corrected run-time copy outside the repository.
+     - ``bench``, ``gatesim``, four-state run not yet covered
+   * - R17
+     - A loaded scan flop, clock OCV and gated-branch skew leave 9.7 ns of
+       logic a stage, and a complex product with its add took 8.8 ns.
+     - medium
+     - Booth multipliers with the carry-save cut placed by hand, and the
+       combining add in the accumulate stage.
+     - ``timing``
+   * - R18
+     - With the tree builder's buffer spacing the half-spine alone costs
+       most of the 3.5 ns insertion delay.
+     - medium
+     - A hand-built spine of clkbuf_16 segments 800 to 1,200 um apart, and
+       no ``clk`` register at the ends of the strip.
+     - insertion-delay script, every corner
+   * - R19
+     - Tied-off port-1 pins lie on the core edge, and a macro row was
+       placed 0.53 um outside the core.
+     - medium
+     - A die margin of at least 10 um. Macros placed on the grid inside the
+       core by script.
+     - floorplan check, ``macros``
+   * - R20
+     - The cell ceiling of 74,000 lets synthesis reach three times the
+       planned size.
+     - medium
+     - None. Synthesis settings alone move the count by half, so the
+       ceiling stays. The cell count of every synthesis holds the planned
+       37,000.
+     - cell count (``flow/cell_count.sh``), ``size``
+   * - S1
+     - No stored format of the plan (shared exponent, 16-bit P) keeps P
+       positive at 40 dB. x^H P x came out as -4 where the true value is
+       +2.6.
+     - high
+     - P is stored as U D U^H with a floating-point diagonal and updated in
+       Bierman form (specification, Arithmetic).
+     - ``limits``, accuracy runs
+   * - S2
+     - Handshake outputs outlive an asynchronous reset, so a transfer is
+       lost or corrupted.
+     - high
+     - Both resets are asserted through their synchronisers as well. The
+       handshake outputs fall first and the logic is reset one cycle later
+       (interface page, Resets).
+     - ``core_reset``, ``ring_reset``, ``both_resets``
+   * - S3
+     - After a core reset in mid-symbol, carriers ran without the loaded
+       configuration.
+     - medium
+     - The first set after a core reset applies at once, before the
+       initialisation and before ``in_ready`` rises.
+     - ``core_reset``, ``config``
+   * - S4
+     - A core reset loaded configuration that had not been committed.
+     - medium
+     - A committed copy, changed whole only by ``COMMAND``, serves every
+       transfer to the core.
+     - ``config``, ``core_reset``
+   * - S5
+     - A re-initialisation by ring command left the groups in the pool with
+       their old state.
+     - high
+     - It acts before the next ``in_first`` carrier. Pending updates land,
+       the pool is invalidated without write-back, then every word is
+       initialised.
+     - ``sequencer.m``, ``config``
