@@ -101,13 +101,25 @@ and chooses a register for it:
 Idle means valid, not busy and not holding a listed group of a waiting
 carrier. The choice is registered and carried out in the following cycle. A
 cycle that carries out a choice makes none, because its tags are about to
-change, so requests are at least two cycles apart and no choice rests on old
-tags. A clean register is refilled at once. A dirty one is written back first
-and refilled by a later choice. If no register qualifies, nothing happens.
-Because busy registers free themselves within the engine's update time and at
-most two groups are protected, a waiting carrier always gets its group, so an
-index that is skipped, repeated or out of order, or a core reset in mid-
-symbol, costs only the fetch time.
+change, so requests are at least two cycles apart. A clean register is
+refilled at once. A dirty one is written back first and refilled by a later
+choice. If no register qualifies, nothing happens. Because busy registers
+free themselves within the engine's update time and at most two groups are
+protected, a waiting carrier always gets its group, so an index that is
+skipped, repeated or out of order, or a core reset in mid-symbol, costs only
+the fetch time.
+
+Before a choice is carried out, the register is checked again against the
+current carriers and busy bits. It must still be free, or valid, not busy and
+not holding the group of the head or the second carrier. Otherwise the choice
+is dropped, and a new one is made in the same cycle from the list of the
+cycle before. The check is needed because the list is one cycle old. A
+carrier taken into an empty input stage two cycles before a slot boundary
+reaches the head in the boundary cycle and can issue there on a register that
+the list does not protect yet. Without the check, that register would be
+written back or refilled under the carrier and its update lost. A dropped
+choice delays the next request by one cycle, and in sustained traffic no
+choice is dropped.
 
 Write-back and RAM timing
 -------------------------
@@ -127,7 +139,7 @@ write is on its way to the RAM. A write-back is only made for a dirty register.
    * - d - 1
      - The sequencer chooses the group and the register
    * - d
-     - The sequencer updates the tag
+     - The sequencer checks the choice again and updates the tag
    * - d + 1
      - Request at the state bank. For a write-back ``store_slot`` selects the
        register and the bank captures ``store_data``
@@ -309,7 +321,7 @@ rest covers what the resets must let settle across the crossings:
 Checks
 ------
 
-The sequencer carries three assertions, active in simulation:
+The sequencer carries four assertions, active in simulation:
 
 - no carrier issues for a group while a busy register last issued that group
   (by group identity, so it also catches a group refetched into another
@@ -317,4 +329,6 @@ The sequencer carries three assertions, active in simulation:
 - at a slot boundary where the head carrier's group is valid and not busy,
   credit allows and no set waits for the carrier, a carrier issues in the next
   cycle,
-- a load arrives only at a register that waits for one.
+- a load arrives only at a register that waits for one,
+- no write-back or fetch is carried out on a busy register or on the register
+  of a valid head carrier.

@@ -103,6 +103,8 @@ module ccic_sequencer
   logic [8:0] written_group;
   logic [1:0] written_age;
   logic       plan_blocked;
+  logic       plan_waited_for;
+  logic       plan_current;
   logic       fetch_now;
   logic       write_back_now;
 
@@ -204,8 +206,7 @@ module ccic_sequencer
     end
   end
 
-  // List the groups to fetch, demand first, and register the list; a list one cycle old
-  // only delays a fetch, because residence is checked against the current tags
+  // List the groups to fetch, demand first, and register the list
   assign candidate[0] = head_group;
   assign candidate[1] = next_group;
   assign candidate[2] = window[0];
@@ -313,7 +314,7 @@ module ccic_sequencer
 
   // Register the choice and carry it out in the next cycle. A cycle that carries out a
   // choice makes none, because its tags are about to change, so requests are at least two
-  // cycles apart and a choice never rests on stale tags.
+  // cycles apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_valid <= 1'b0;
@@ -346,9 +347,17 @@ module ccic_sequencer
     end
   end
 
+  // Drop the registered choice unless its register is still free, or valid, not busy and
+  // not held for a waiting carrier. The list behind the choice is a cycle old, so a carrier
+  // that reached the head in the cycle of the choice may already have issued on the register.
+  assign plan_waited_for = (head_valid & ~head_error & (head_group == tag_group[plan_victim]))
+                         | (next_valid & ~next_error & (next_group == tag_group[plan_victim]));
+  assign plan_current = free[plan_victim]
+                      | (tag_valid[plan_victim] & ~busy[plan_victim] & ~plan_waited_for);
+
   assign plan_blocked = (written_age != 2'd0) & (written_group == plan_group);
-  assign write_back_now = (mode == RUN) & plan_valid & plan_write_back;
-  assign fetch_now = (mode == RUN) & plan_valid & ~plan_write_back & ~plan_blocked;
+  assign write_back_now = (mode == RUN) & plan_valid & plan_current & plan_write_back;
+  assign fetch_now = (mode == RUN) & plan_valid & plan_current & ~plan_write_back & ~plan_blocked;
 
   // Update the tags
   always_ff @(posedge clk) begin
@@ -492,6 +501,15 @@ module ccic_sequencer
 
   assert property (load_expected)
     else $error("load into register %0d that waits for none", load_slot);
+
+  // Keep requests off a register that an issued carrier or the head carrier uses
+  property request_on_unused;
+    @(posedge clk) disable iff (!rst_n)
+      (write_back_now || fetch_now) |-> !busy[plan_victim] && !(head_valid && !head_error && head_match[plan_victim]);
+  endproperty
+
+  assert property (request_on_unused)
+    else $error("register %0d refilled or written back while a carrier uses it", plan_victim);
 `endif
 
 endmodule
