@@ -24,6 +24,7 @@ RESULT_READ = LANE_LATENCY - 1
 BSUM_TERMS = [5, 5]
 # Cycles between the last state write becoming visible and the next issue on the register
 MARGIN = [0]
+ANNEAL_STEPS = [3000]
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
 
@@ -358,7 +359,7 @@ def find_schedule(lanes, slot, trials, seed, budget):
     if best is None:
         return schedule, False
     schedule.apply(best)
-    improve_lanes(schedule)
+    improve_lanes(schedule, ANNEAL_STEPS[0])
     return schedule, True
 
 
@@ -371,7 +372,7 @@ def hardware_cost(schedule):
     return 50 * registers.count + 20 * sources + 300 * len(factor_lanes) + 60 * len(diagonal_lanes)
 
 
-def improve_lanes(schedule):
+def improve_lanes(schedule, steps):
     """Reassigns lanes row by row while the hardware cost falls."""
     cost = hardware_cost(schedule)
     start = cost
@@ -399,7 +400,7 @@ def improve_lanes(schedule):
     best_cost = cost
     best_lanes = {op.name: op.resource for op in lane_ops}
     temperature = 60.0
-    for step in range(3000):
+    for step in range(steps):
         row = rng.randrange(schedule.slot)
         ops = [op for op in lane_ops if op.offset % schedule.slot == row]
         original = [op.resource for op in ops]
@@ -756,16 +757,31 @@ def emit_package(schedule, registers, path, argv):
     def pad(values):
         return values + [0] * (width - len(values))
 
-    def array(values):
+    def flatten(values):
         if isinstance(values, list):
-            return "'{" + ", ".join(array(value) for value in values) + "}"
-        return str(values)
+            return [item for value in values for item in flatten(value)]
+        return [int(values)]
+
+    def flat(name, dims, values, bits):
+        """A table as one packed vector, element i at [i*bits +: bits], first index outermost."""
+        items = flatten(values)
+        total = len(items) * bits
+        word = 0
+        for index, item in enumerate(items):
+            if item < 0 or item >= 1 << bits:
+                raise ValueError(f"{name} element {item} does not fit {bits} bits")
+            word |= item << (index * bits)
+        size = "*".join(dims + [str(bits)])
+        add(f"  localparam logic [{size}-1:0] {name} = {total}'h{word:0{(total + 3) // 4}X};")
 
     writes = schedule.write_times()
     last_write = max(writes.values())
     result_offset = schedule.by_output["y"].offset + RESULT_READ
     port_sizes = [len(sources) for sides in lane_ports for sources in sides]
     port_sizes += [len(sources) for unit in bsum_ports for sources in unit] + [len(recip_port)]
+    select_bits = max(1, (width - 1).bit_length())
+    if registers.count > 64 or len(network.sources) > 256:
+        raise ValueError("register or source codes do not fit the table fields")
 
     lines = []
     add = lines.append
@@ -779,10 +795,14 @@ def emit_package(schedule, registers, path, argv):
     add(f"  localparam int TABLE_ROWS = {loop};")
     add(f"  localparam int BSUM_UNITS = {units};")
     add(f"  localparam int BSUM_TERMS = {terms};")
-    add(f"  localparam int BSUM_UNIT_TERMS [BSUM_UNITS] = {array(BSUM_TERMS)};")
     add(f"  localparam int REGISTERS = {registers.count};")
     add(f"  localparam int SOURCES = {len(network.sources)};")
     add(f"  localparam int PORT_SOURCES = {width};")
+    add("")
+    add("  // field widths of the tables")
+    add("  localparam int CODE_BITS = 8;")
+    add(f"  localparam int SELECT_BITS = {select_bits};")
+    add("  localparam int DEST_BITS = 6;")
     add("")
     add("  // timing in cycles after issue")
     add(f"  localparam int LAST_WRITE = {last_write - 1};")
@@ -806,7 +826,7 @@ def emit_package(schedule, registers, path, argv):
     add("  localparam int KIND_DIAGONAL = 3;")
     add("  localparam int KIND_RESULT = 4;")
     add("")
-    add("  // unit that writes each register: input, lanes, block-sum units, reciprocal, scaled reciprocal")
+    add("  // units: 0 input, 1 to TABLE_LANES lanes, then block-sum units, reciprocal, scaled reciprocal")
     unit_codes = []
     for unit, resource in registers.bank:
         if unit == "input":
@@ -817,9 +837,14 @@ def emit_package(schedule, registers, path, argv):
             unit_codes.append(1 + lanes + resource)
         else:
             unit_codes.append(1 + lanes + units + int(bool(resource)))
-    add(f"  localparam int REGISTER_UNIT [REGISTERS] = {array(unit_codes)};")
     add(f"  localparam int UNIT_RECIP = {1 + lanes + units};")
     add(f"  localparam int UNIT_SCALE = {2 + lanes + units};")
+    flat("REGISTER_UNIT", ["REGISTERS"], unit_codes, 4)
+    bits = "".join(str(int(real)) for real in reversed(registers.real))
+    add(f"  localparam logic [REGISTERS-1:0] REGISTER_REAL = {registers.count}'b{bits};")
+    flat("BSUM_UNIT_TERMS", ["BSUM_UNITS"], BSUM_TERMS, 4)
+    add("")
+    add("  // state fields written by each lane, and the lane of y")
     factor_lanes = [0] * lanes
     diagonal_lanes = [0] * lanes
     for op in schedule.ops:
@@ -827,53 +852,45 @@ def emit_package(schedule, registers, path, argv):
             factor_lanes[op.resource] |= 1 << state_index(op.write)
         if op.unit == "lane" and op.write is not None and op.write.startswith("d"):
             diagonal_lanes[op.resource] |= 1 << state_index(op.write)
-    add("  // state fields written by each lane")
-    factor_masks = array([f"6'b{mask:06b}" for mask in factor_lanes])
-    diagonal_masks = array([f"4'b{mask:04b}" for mask in diagonal_lanes])
-    add(f"  localparam logic [5:0] LANE_FACTOR_FIELDS [TABLE_LANES] = {factor_masks};")
-    add(f"  localparam logic [3:0] LANE_DIAGONAL_FIELDS [TABLE_LANES] = {diagonal_masks};")
+    flat("LANE_FACTOR_FIELDS", ["TABLE_LANES"], factor_lanes, 6)
+    flat("LANE_DIAGONAL_FIELDS", ["TABLE_LANES"], diagonal_lanes, 4)
     add(f"  localparam int RESULT_LANE = {schedule.by_output['y'].resource};")
     add("")
-    add("  // registers holding real values only")
-    bits = "".join(str(int(real)) for real in reversed(registers.real))
-    add(f"  localparam logic [REGISTERS-1:0] REGISTER_REAL = {registers.count}'b{bits};")
-    add("")
-    add("  // operand sources of every port")
-    add("  localparam int LANE_SOURCE [TABLE_LANES][2][PORT_SOURCES] = "
-        + array([[pad(sources) for sources in sides] for sides in lane_ports]) + ";")
-    add("  localparam int LANE_SOURCE_COUNT [TABLE_LANES][2] = "
-        + array([[len(sources) for sources in sides] for sides in lane_ports]) + ";")
-    add("  localparam int BSUM_SOURCE [BSUM_UNITS][BSUM_TERMS][PORT_SOURCES] = "
-        + array([[pad(sources) for sources in unit] for unit in bsum_ports]) + ";")
-    add("  localparam int BSUM_SOURCE_COUNT [BSUM_UNITS][BSUM_TERMS] = "
-        + array([[len(sources) for sources in unit] for unit in bsum_ports]) + ";")
-    add(f"  localparam int RECIP_SOURCE [PORT_SOURCES] = {array(pad(recip_port))};")
+    add("  // operand sources of every port, as source codes")
+    flat("LANE_SOURCE", ["TABLE_LANES", "2", "PORT_SOURCES"],
+         [[pad(sources) for sources in sides] for sides in lane_ports], 8)
+    flat("LANE_SOURCE_COUNT", ["TABLE_LANES", "2"], [[len(sources) for sources in sides] for sides in lane_ports], 8)
+    flat("BSUM_SOURCE", ["BSUM_UNITS", "BSUM_TERMS", "PORT_SOURCES"],
+         [[pad(sources) for sources in unit] for unit in bsum_ports], 8)
+    flat("BSUM_SOURCE_COUNT", ["BSUM_UNITS", "BSUM_TERMS"],
+         [[len(sources) for sources in unit] for unit in bsum_ports], 8)
+    flat("RECIP_SOURCE", ["PORT_SOURCES"], pad(recip_port), 8)
     add(f"  localparam int RECIP_SOURCE_COUNT = {len(recip_port)};")
     add("")
     add("  // input normalisation at issue, by phase")
-    add(f"  localparam int INPUT_DEST [2][8] = {array(input_dest)};")
-    add(f"  localparam bit INPUT_USED [2][8] = {array(input_used)};")
-    add(f"  localparam int HPH_REGISTER [2] = {array(hph_register)};")
+    flat("INPUT_DEST", ["2", "8"], input_dest, 6)
+    flat("INPUT_USED", ["2", "8"], input_used, 1)
+    flat("HPH_REGISTER", ["2"], hph_register, 6)
     add("")
     add("  // slot table, row = offset of the phase-0 carrier")
-    add(f"  localparam bit LANE_VALID [TABLE_ROWS][TABLE_LANES] = {array(lane_valid)};")
-    add(f"  localparam bit LANE_PHASE [TABLE_ROWS][TABLE_LANES] = {array(lane_context)};")
-    add(f"  localparam int LANE_SELECT [TABLE_ROWS][TABLE_LANES][2] = {array(lane_select)};")
-    add(f"  localparam bit LANE_CONJ [TABLE_ROWS][TABLE_LANES] = {array(lane_conj)};")
-    add(f"  localparam bit LANE_REAL [TABLE_ROWS][TABLE_LANES] = {array(lane_real)};")
-    add(f"  localparam int LANE_KIND [TABLE_ROWS][TABLE_LANES] = {array(lane_kind)};")
-    add(f"  localparam int LANE_DEST [TABLE_ROWS][TABLE_LANES] = {array(lane_dest)};")
-    add(f"  localparam bit BSUM_VALID [TABLE_ROWS][BSUM_UNITS] = {array(bsum_valid)};")
-    add(f"  localparam bit BSUM_PHASE [TABLE_ROWS][BSUM_UNITS] = {array(bsum_context)};")
-    add(f"  localparam int BSUM_SELECT [TABLE_ROWS][BSUM_UNITS][BSUM_TERMS] = {array(bsum_select)};")
-    add(f"  localparam int BSUM_DEST [TABLE_ROWS][BSUM_UNITS] = {array(bsum_dest)};")
-    add(f"  localparam bit RECIP_VALID [TABLE_ROWS] = {array(recip_valid)};")
-    add(f"  localparam bit RECIP_PHASE [TABLE_ROWS] = {array(recip_context)};")
-    add(f"  localparam int RECIP_SELECT [TABLE_ROWS] = {array(recip_select)};")
-    add(f"  localparam bit RECIP_WRITE [TABLE_ROWS] = {array(recip_write)};")
-    add(f"  localparam int RECIP_DEST [TABLE_ROWS] = {array(recip_dest)};")
-    add(f"  localparam bit SCALE_VALID [TABLE_ROWS] = {array(scale_valid)};")
-    add(f"  localparam int SCALE_DEST [TABLE_ROWS] = {array(scale_dest)};")
+    flat("LANE_VALID", ["TABLE_ROWS", "TABLE_LANES"], lane_valid, 1)
+    flat("LANE_PHASE", ["TABLE_ROWS", "TABLE_LANES"], lane_context, 1)
+    flat("LANE_SELECT", ["TABLE_ROWS", "TABLE_LANES", "2"], lane_select, select_bits)
+    flat("LANE_CONJ", ["TABLE_ROWS", "TABLE_LANES"], lane_conj, 1)
+    flat("LANE_REAL", ["TABLE_ROWS", "TABLE_LANES"], lane_real, 1)
+    flat("LANE_KIND", ["TABLE_ROWS", "TABLE_LANES"], lane_kind, 3)
+    flat("LANE_DEST", ["TABLE_ROWS", "TABLE_LANES"], lane_dest, 6)
+    flat("BSUM_VALID", ["TABLE_ROWS", "BSUM_UNITS"], bsum_valid, 1)
+    flat("BSUM_PHASE", ["TABLE_ROWS", "BSUM_UNITS"], bsum_context, 1)
+    flat("BSUM_SELECT", ["TABLE_ROWS", "BSUM_UNITS", "BSUM_TERMS"], bsum_select, select_bits)
+    flat("BSUM_DEST", ["TABLE_ROWS", "BSUM_UNITS"], bsum_dest, 6)
+    flat("RECIP_VALID", ["TABLE_ROWS"], recip_valid, 1)
+    flat("RECIP_PHASE", ["TABLE_ROWS"], recip_context, 1)
+    flat("RECIP_SELECT", ["TABLE_ROWS"], recip_select, select_bits)
+    flat("RECIP_WRITE", ["TABLE_ROWS"], recip_write, 1)
+    flat("RECIP_DEST", ["TABLE_ROWS"], recip_dest, 6)
+    flat("SCALE_VALID", ["TABLE_ROWS"], scale_valid, 1)
+    flat("SCALE_DEST", ["TABLE_ROWS"], scale_dest, 6)
     add("")
     add("endpackage")
     path.write_text("\n".join(lines) + "\n")
@@ -963,6 +980,7 @@ def main():
     parser.add_argument("--budget", type=int, default=20000, help="search nodes per trial")
     parser.add_argument("--margin", type=int, default=0, help="cycles from the last write to the next issue")
     parser.add_argument("--bsum", default="5,3", help="terms of each block-sum unit")
+    parser.add_argument("--anneal", type=int, default=3000, help="steps of the lane reassignment")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--package", default=str(ROOT / "rtl" / "ccic_slot_pkg.sv"))
     parser.add_argument("--doc", default=str(ROOT / "doc" / "engine.rst"))
@@ -971,6 +989,7 @@ def main():
     slot = args.slot or {4: 14, 5: 12}.get(args.lanes, 14)
     BSUM_TERMS[:] = [int(terms) for terms in args.bsum.split(",")]
     MARGIN[0] = args.margin
+    ANNEAL_STEPS[0] = args.anneal
     print(f"slots: {args.lanes} lanes, {slot}-cycle slots, {2 * slot}-cycle loop")
 
     graph = build_graph()

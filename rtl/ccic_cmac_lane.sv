@@ -31,14 +31,16 @@ module ccic_cmac_lane #(
                    triple[1] ^ triple[0]};
   endfunction
 
-  // Partial product rows of one product, MSB flipped so that no sign extension is needed
-  function automatic void product_rows(input logic [15:0] multiplicand, input logic [15:0] multiplier,
-                                       input logic negate, output logic [WIDTH-1:0] rows [8],
-                                       output logic [WIDTH-1:0] negatives);
+  // Partial product rows of one product, MSB flipped so that no sign extension is needed:
+  // eight rows, then the row of negation bits
+  function automatic logic [9*WIDTH-1:0] product_rows(input logic [15:0] multiplicand,
+                                                      input logic [15:0] multiplier, input logic negate);
     logic [2:0] digit;
     logic [17:0] select;
     logic [17:0] row;
+    logic [WIDTH-1:0] negatives;
     logic negative;
+    product_rows = '0;
     negatives = '0;
     for (int k = 0; k < 8; k++) begin
       digit = booth_digit(multiplier, k);
@@ -51,9 +53,10 @@ module ccic_cmac_lane #(
         select = '0;
       row = negative ? ~select : select;
       row[17] = ~row[17];
-      rows[k] = {{(WIDTH - 18){1'b0}}, row} << (2 * k);
+      product_rows[k * WIDTH +: WIDTH] = {{(WIDTH - 18){1'b0}}, row} << (2 * k);
       negatives[2 * k] = negative;
     end
+    product_rows[8 * WIDTH +: WIDTH] = negatives;
   endfunction
 
   // Constant that restores the flipped MSBs of two products
@@ -66,6 +69,31 @@ module ccic_cmac_lane #(
   endfunction
 
   localparam logic [WIDTH-1:0] CORRECTION = flip_correction();
+
+  // One carry-save level over the first count rows
+  function automatic logic [ROWS*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows, input int count);
+    logic [WIDTH-1:0] a, b, c;
+    int groups;
+    groups = count / 3;
+    compress = '0;
+    for (int g = 0; g < ROWS / 3; g++) begin
+      if (g < groups) begin
+        a = rows[(3 * g) * WIDTH +: WIDTH];
+        b = rows[(3 * g + 1) * WIDTH +: WIDTH];
+        c = rows[(3 * g + 2) * WIDTH +: WIDTH];
+        compress[(2 * g) * WIDTH +: WIDTH] = a ^ b ^ c;
+        compress[(2 * g + 1) * WIDTH +: WIDTH] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+    end
+    for (int n = 0; n < 2; n++)
+      if (n < count - 3 * groups)
+        compress[(2 * groups + n) * WIDTH +: WIDTH] = rows[(3 * groups + n) * WIDTH +: WIDTH];
+  endfunction
+
+  // Rows left after a carry-save level
+  function automatic int compressed(input int count);
+    compressed = count - count / 3;
+  endfunction
 
   // Parallel-prefix (Kogge-Stone) adder, written out so that synthesis keeps its depth
   function automatic logic [WIDTH-1:0] prefix_sum(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
@@ -86,94 +114,56 @@ module ccic_cmac_lane #(
 
   // Leading zeros of a 32-bit word as a tree of 2:1 selections, 32 for zero
   function automatic logic [5:0] leading_zeros(input logic [31:0] value);
-    logic [5:0] count [32];
-    logic       empty [32];
-    for (int i = 0; i < 32; i++) begin
-      count[i] = '0;
-      empty[i] = !value[i];
-    end
+    logic [32*6-1:0] count;
+    logic [31:0] empty;
+    count = '0;
+    empty = ~value;
     for (int level = 0; level < 5; level++) begin
       for (int group = 0; group < (32 >> (level + 1)); group++) begin
-        count[group] = empty[2 * group + 1] ? (6'(1 << level) | count[2 * group]) : count[2 * group + 1];
+        count[group * 6 +: 6] = empty[2 * group + 1] ? (6'(1 << level) | count[(2 * group) * 6 +: 6])
+                                                     : count[(2 * group + 1) * 6 +: 6];
         empty[group] = empty[2 * group + 1] && empty[2 * group];
       end
     end
-    leading_zeros = empty[0] ? 6'd32 : count[0];
-  endfunction
-
-  // Carry-save adder tree, one level
-  function automatic void compress(input logic [WIDTH-1:0] rows_in [ROWS], input int count,
-                                   output logic [WIDTH-1:0] rows_out [ROWS], output int count_out);
-    int groups;
-    groups = count / 3;
-    for (int n = 0; n < ROWS; n++)
-      rows_out[n] = '0;
-    for (int g = 0; g < groups; g++) begin
-      rows_out[2 * g] = rows_in[3 * g] ^ rows_in[3 * g + 1] ^ rows_in[3 * g + 2];
-      rows_out[2 * g + 1] = ((rows_in[3 * g] & rows_in[3 * g + 1]) | (rows_in[3 * g] & rows_in[3 * g + 2])
-                            | (rows_in[3 * g + 1] & rows_in[3 * g + 2])) << 1;
-    end
-    for (int n = 0; n < count - 3 * groups; n++)
-      rows_out[2 * groups + n] = rows_in[3 * groups + n];
-    count_out = 2 * groups + count - 3 * groups;
+    leading_zeros = empty[0] ? 6'd32 : count[5:0];
   endfunction
 
   // Stage 1: operands, Booth rows, first four tree levels
 
-  logic [WIDTH-1:0] real_rows [ROWS];
-  logic [WIDTH-1:0] imag_rows [ROWS];
-  logic [WIDTH-1:0] real_reduced [4];
-  logic [WIDTH-1:0] imag_reduced [4];
-  logic [9:0]       exponent_sum;
+  logic [ROWS*WIDTH-1:0] real_rows;
+  logic [ROWS*WIDTH-1:0] imag_rows;
+  logic [4*WIDTH-1:0]    real_reduced;
+  logic [4*WIDTH-1:0]    imag_reduced;
+  logic [9:0]            exponent_sum;
 
   always_comb begin
-    logic [WIDTH-1:0] product_a [8];
-    logic [WIDTH-1:0] product_b [8];
-    logic [WIDTH-1:0] negatives_a, negatives_b;
-    logic [WIDTH-1:0] level [ROWS];
-    logic [WIDTH-1:0] next [ROWS];
+    logic [ROWS*WIDTH-1:0] level;
     int count;
 
     // real part: ar*br - ai*bi, or + ai*bi when a is conjugated
-    product_rows(in_a[15:0], in_b[15:0], 1'b0, product_a, negatives_a);
-    product_rows(in_a[31:16], in_b[31:16], ~in_conj, product_b, negatives_b);
-    for (int k = 0; k < 8; k++) begin
-      real_rows[k] = product_a[k];
-      real_rows[8 + k] = product_b[k];
-    end
-    real_rows[16] = negatives_a;
-    real_rows[17] = negatives_b;
-    real_rows[18] = CORRECTION;
+    real_rows = {CORRECTION, product_rows(in_a[31:16], in_b[31:16], ~in_conj),
+                 product_rows(in_a[15:0], in_b[15:0], 1'b0)};
 
     // imaginary part: ar*bi + ai*br, or - ai*br when a is conjugated
-    product_rows(in_a[15:0], in_b[31:16], 1'b0, product_a, negatives_a);
-    product_rows(in_a[31:16], in_b[15:0], in_conj, product_b, negatives_b);
-    for (int k = 0; k < 8; k++) begin
-      imag_rows[k] = product_a[k];
-      imag_rows[8 + k] = product_b[k];
-    end
-    imag_rows[16] = negatives_a;
-    imag_rows[17] = negatives_b;
-    imag_rows[18] = CORRECTION;
+    imag_rows = {CORRECTION, product_rows(in_a[31:16], in_b[15:0], in_conj),
+                 product_rows(in_a[15:0], in_b[31:16], 1'b0)};
 
     // reduce 19 rows to 4
     level = real_rows;
     count = ROWS;
     for (int step = 0; step < 4; step++) begin
-      compress(level, count, next, count);
-      level = next;
+      level = compress(level, count);
+      count = compressed(count);
     end
-    for (int n = 0; n < 4; n++)
-      real_reduced[n] = level[n];
+    real_reduced = level[4*WIDTH-1:0];
 
     level = imag_rows;
     count = ROWS;
     for (int step = 0; step < 4; step++) begin
-      compress(level, count, next, count);
-      level = next;
+      level = compress(level, count);
+      count = compressed(count);
     end
-    for (int n = 0; n < 4; n++)
-      imag_reduced[n] = level[n];
+    imag_reduced = level[4*WIDTH-1:0];
 
     exponent_sum = {{2{in_a[39]}}, in_a[39:32]} + {{2{in_b[39]}}, in_b[39:32]};
   end
@@ -181,8 +171,8 @@ module ccic_cmac_lane #(
   logic                stage1_valid;
   logic [TAG_BITS-1:0] stage1_tag;
   logic                stage1_real;
-  logic [WIDTH-1:0]    stage1_real_rows [4];
-  logic [WIDTH-1:0]    stage1_imag_rows [4];
+  logic [4*WIDTH-1:0]  stage1_real_rows;
+  logic [4*WIDTH-1:0]  stage1_imag_rows;
   logic [9:0]          stage1_exponent;
   logic                stage1_clock;
 
@@ -216,30 +206,18 @@ module ccic_cmac_lane #(
   logic               sum_zero;
 
   always_comb begin
-    logic [WIDTH-1:0] level [ROWS];
-    logic [WIDTH-1:0] next [ROWS];
+    logic [ROWS*WIDTH-1:0] level;
     logic [WIDTH-1:0] total;
     logic [31:0] differs;
-    int count;
 
-    for (int n = 0; n < ROWS; n++)
-      level[n] = (n < 4) ? stage1_real_rows[n] : '0;
-    count = 4;
-    for (int step = 0; step < 2; step++) begin
-      compress(level, count, next, count);
-      level = next;
-    end
-    total = prefix_sum(level[0], level[1]);
+    level = {{((ROWS - 4) * WIDTH){1'b0}}, stage1_real_rows};
+    level = compress(compress(level, 4), 3);
+    total = prefix_sum(level[WIDTH-1:0], level[2*WIDTH-1:WIDTH]);
     real_sum = total[32:0];
 
-    for (int n = 0; n < ROWS; n++)
-      level[n] = (n < 4) ? stage1_imag_rows[n] : '0;
-    count = 4;
-    for (int step = 0; step < 2; step++) begin
-      compress(level, count, next, count);
-      level = next;
-    end
-    total = prefix_sum(level[0], level[1]);
+    level = {{((ROWS - 4) * WIDTH){1'b0}}, stage1_imag_rows};
+    level = compress(compress(level, 4), 3);
+    total = prefix_sum(level[WIDTH-1:0], level[2*WIDTH-1:WIDTH]);
     imag_sum = stage1_real ? '0 : total[32:0];
 
     // bits that differ from the sign, over both parts

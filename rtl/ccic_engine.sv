@@ -45,16 +45,16 @@ module ccic_engine
   // Control
 
   logic [4:0]  row;
-  logic        phase_live [2];
-  logic        phase_issuing [2];
-  logic [1:0]  phase_slot [2];
+  logic [1:0]  phase_live;
+  logic [1:0]  phase_issuing;
+  logic [3:0]  phase_slot;
   logic        result_capture;
   logic        result_phase;
   logic [12:0] capture_index;
   logic        capture_first;
   logic        capture_error;
   logic [2:0]  capture_clamps;
-  logic [2:0]  clamp_count [2];
+  logic [5:0]  clamp_count;
 
   ccic_engine_ctrl #(
     .SLOT_CYCLES(SLOT_CYCLES)
@@ -84,19 +84,19 @@ module ccic_engine
 
   // State registers
 
-  logic         factor_valid [6];
-  logic [1:0]   factor_slot [6];
-  logic [31:0]  factor_data [6];
-  logic         diagonal_valid [4];
-  logic [1:0]   diagonal_slot [4];
-  logic [15:0]  diagonal_data [4];
-  logic [255:0] view_data [2];
-  logic [1:0]   view_slot [2];
+  logic [5:0]   factor_valid;
+  logic [11:0]  factor_slot;
+  logic [191:0] factor_data;
+  logic [3:0]   diagonal_valid;
+  logic [7:0]   diagonal_slot;
+  logic [63:0]  diagonal_data;
+  logic [511:0] view_data;
+  logic [3:0]   view_slot;
 
   // a carrier reads its register from the issue cycle on
   always_comb
     for (int phase = 0; phase < 2; phase++)
-      view_slot[phase] = phase_issuing[phase] ? issue_slot : phase_slot[phase];
+      view_slot[2 * phase +: 2] = phase_issuing[phase] ? issue_slot : phase_slot[2 * phase +: 2];
 
   ccic_state_regs #(
     .VIEWS(2)
@@ -142,36 +142,37 @@ module ccic_engine
     raw_sample = {8'd0, {4{imag_part[11]}}, imag_part, {4{real_part[11]}}, real_part};
   endfunction
 
-  logic [39:0] input_value [8];
+  logic [8*40-1:0] input_value;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      input_value[i] = normalise_sample(issue_branch[24 * i +: 12], issue_branch[24 * i + 12 +: 12]);
-      input_value[4 + i] = normalise_sample(issue_estimate[24 * i +: 12], issue_estimate[24 * i + 12 +: 12]);
+      input_value[40 * i +: 40] = normalise_sample(issue_branch[24 * i +: 12], issue_branch[24 * i + 12 +: 12]);
+      input_value[40 * (4 + i) +: 40] = normalise_sample(issue_estimate[24 * i +: 12],
+                                                         issue_estimate[24 * i + 12 +: 12]);
     end
   end
 
   // Unit outputs
 
-  logic                lane_out_valid [LANES];
-  logic [39:0]         lane_out_value [LANES];
-  logic [LANE_TAG-1:0] lane_out_tag [LANES];
-  logic                bsum_out_valid [BSUM_UNITS];
-  logic [39:0]         bsum_out_value [BSUM_UNITS];
-  logic [BSUM_TAG-1:0] bsum_out_tag [BSUM_UNITS];
-  logic                recip_out_valid;
-  logic [39:0]         recip_out_value;
-  logic [RECIP_TAG-1:0] recip_out_tag;
-  logic                scale_out_valid;
-  logic [39:0]         scale_out_value;
-  logic [RECIP_TAG-1:0] scale_out_tag;
+  logic [LANES-1:0]            lane_out_valid;
+  logic [40*LANES-1:0]         lane_out_value;
+  logic [LANE_TAG*LANES-1:0]   lane_out_tag;
+  logic [BSUM_UNITS-1:0]       bsum_out_valid;
+  logic [40*BSUM_UNITS-1:0]    bsum_out_value;
+  logic [BSUM_TAG*BSUM_UNITS-1:0] bsum_out_tag;
+  logic                        recip_out_valid;
+  logic [39:0]                 recip_out_value;
+  logic [RECIP_TAG-1:0]        recip_out_tag;
+  logic                        scale_out_valid;
+  logic [39:0]                 scale_out_value;
+  logic [RECIP_TAG-1:0]        scale_out_tag;
 
   // Register file, each register written by one unit
 
-  logic [39:0] register_value [REGISTERS];
+  logic [40*REGISTERS-1:0] register_value;
 
   for (genvar index = 0; index < REGISTERS; index++) begin : register_file
-    localparam int UNIT = REGISTER_UNIT[index];
+    localparam int UNIT = int'(REGISTER_UNIT[4 * index +: 4]);
     logic        write;
     logic [39:0] data;
     logic        gated_clock;
@@ -182,18 +183,21 @@ module ccic_engine
         data = ZERO;
         for (int phase = 0; phase < 2; phase++)
           for (int i = 0; i < 8; i++)
-            if (INPUT_USED[phase][i] && INPUT_DEST[phase][i] == index && phase_issuing[phase]) begin
+            if (INPUT_USED[8 * phase + i] && INPUT_DEST[6 * (8 * phase + i) +: 6] == 6'(index)
+                && phase_issuing[phase]) begin
               write = 1'b1;
-              data = input_value[i];
+              data = input_value[40 * i +: 40];
             end
       end
     end else if (UNIT <= LANES) begin : from_lane
-      assign write = lane_out_valid[UNIT - 1] && lane_out_tag[UNIT - 1][8:6] == 3'(KIND_REGISTER)
-                  && lane_out_tag[UNIT - 1][5:0] == 6'(index);
-      assign data = lane_out_value[UNIT - 1];
+      localparam int LANE = UNIT - 1;
+      assign write = lane_out_valid[LANE] && lane_out_tag[LANE_TAG * LANE + 6 +: 3] == 3'(KIND_REGISTER)
+                  && lane_out_tag[LANE_TAG * LANE +: 6] == 6'(index);
+      assign data = lane_out_value[40 * LANE +: 40];
     end else if (UNIT < UNIT_RECIP) begin : from_sum
-      assign write = bsum_out_valid[UNIT - 1 - LANES] && bsum_out_tag[UNIT - 1 - LANES][5:0] == 6'(index);
-      assign data = bsum_out_value[UNIT - 1 - LANES];
+      localparam int SUM = UNIT - 1 - LANES;
+      assign write = bsum_out_valid[SUM] && bsum_out_tag[BSUM_TAG * SUM +: 6] == 6'(index);
+      assign data = bsum_out_value[40 * SUM +: 40];
     end else if (UNIT == UNIT_RECIP) begin : from_recip
       assign write = recip_out_valid && recip_out_tag[13] && recip_out_tag[12:7] == 6'(index);
       assign data = recip_out_value;
@@ -209,70 +213,73 @@ module ccic_engine
       .gated_clk(gated_clock)
     );
 
-`ifdef ENGINE_TRACE
-    always @(posedge clk)
-      if (write)
-        $display("trace %0t reg %0d %h", $time, index, data);
-`endif
-
     if (REGISTER_REAL[index]) begin : real_value
       logic [23:0] stored;
       always_ff @(posedge gated_clock)
         stored <= {data[39:32], data[15:0]};
-      assign register_value[index] = {stored[23:16], 16'h0000, stored[15:0]};
+      assign register_value[40 * index +: 40] = {stored[23:16], 16'h0000, stored[15:0]};
     end else begin : complex_value
       logic [39:0] stored;
       always_ff @(posedge gated_clock)
         stored <= data;
-      assign register_value[index] = stored;
+      assign register_value[40 * index +: 40] = stored;
     end
   end
 
   // Operand sources
 
-  logic [39:0] source_bus [SOURCES];
+  logic [40*SOURCES-1:0] source_bus;
 
   always_comb begin
     logic [15:0] code;
-    source_bus[0] = ZERO;
-    for (int index = 0; index < REGISTERS; index++)
-      source_bus[SOURCE_REGISTER + index] = register_value[index];
+    source_bus[39:0] = ZERO;
+    source_bus[40 * SOURCE_REGISTER +: 40 * REGISTERS] = register_value;
     for (int phase = 0; phase < 2; phase++) begin
       for (int pair = 0; pair < 6; pair++)
-        source_bus[SOURCE_STATE + 10 * phase + pair] = {8'hF3, view_data[phase][32 * pair +: 32]};
+        source_bus[40 * (SOURCE_STATE + 10 * phase + pair) +: 40] = {8'hF3, view_data[256 * phase + 32 * pair +: 32]};
       for (int j = 0; j < 4; j++) begin
-        code = view_data[phase][192 + 16 * j +: 16];
-        source_bus[SOURCE_STATE + 10 * phase + 6 + j] = {8'({2'b00, code[15:10]} - 8'd62), 16'h0000,
-                                                          2'b01, code[9:0], 4'h0};
+        code = view_data[256 * phase + 192 + 16 * j +: 16];
+        source_bus[40 * (SOURCE_STATE + 10 * phase + 6 + j) +: 40] = {8'({2'b00, code[15:10]} - 8'd62), 16'h0000,
+                                                                      2'b01, code[9:0], 4'h0};
       end
     end
     for (int i = 0; i < 4; i++) begin
-      source_bus[SOURCE_ISSUE + i] = raw_sample(issue_branch[24 * i +: 12], issue_branch[24 * i + 12 +: 12]);
-      source_bus[SOURCE_ISSUE + 4 + i] = raw_sample(issue_estimate[24 * i +: 12],
-                                                    issue_estimate[24 * i + 12 +: 12]);
+      source_bus[40 * (SOURCE_ISSUE + i) +: 40] = raw_sample(issue_branch[24 * i +: 12],
+                                                             issue_branch[24 * i + 12 +: 12]);
+      source_bus[40 * (SOURCE_ISSUE + 4 + i) +: 40] = raw_sample(issue_estimate[24 * i +: 12],
+                                                                 issue_estimate[24 * i + 12 +: 12]);
     end
-    source_bus[SOURCE_LAMBDA] = {8'hF1, 16'h0000, 1'b0, cfg_lambda};
-    source_bus[SOURCE_INV_LAMBDA] = {8'hF2, 16'h0000, cfg_inv_lambda};
+    source_bus[40 * SOURCE_LAMBDA +: 40] = {8'hF1, 16'h0000, 1'b0, cfg_lambda};
+    source_bus[40 * SOURCE_INV_LAMBDA +: 40] = {8'hF2, 16'h0000, cfg_inv_lambda};
   end
 
   // Lanes
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic                valid;
-    logic [39:0]         operand [2];
+    logic                conj;
+    logic                real_only;
+    logic [79:0]         operand;
     logic [LANE_TAG-1:0] tag;
 
     always_comb begin
       logic phase;
-      phase = LANE_PHASE[row][lane];
-      valid = LANE_VALID[row][lane] && phase_live[phase];
+      logic [SELECT_BITS-1:0] select;
+      int entry;
+      entry = TABLE_LANES * int'(row) + lane;
+      phase = LANE_PHASE[entry];
+      valid = LANE_VALID[entry] && phase_live[phase];
+      conj = LANE_CONJ[entry];
+      real_only = LANE_REAL[entry];
       for (int side = 0; side < 2; side++) begin
-        operand[side] = '0;
+        select = LANE_SELECT[(2 * entry + side) * SELECT_BITS +: SELECT_BITS];
+        operand[40 * side +: 40] = '0;
         for (int n = 0; n < PORT_SOURCES; n++)
-          if (n < LANE_SOURCE_COUNT[lane][side] && LANE_SELECT[row][lane][side] == n)
-            operand[side] = operand[side] | source_bus[LANE_SOURCE[lane][side][n]];
+          if (n < LANE_SOURCE_COUNT[8 * (2 * lane + side) +: 8] && int'(select) == n)
+            operand[40 * side +: 40] = operand[40 * side +: 40]
+                                     | source_bus[40 * LANE_SOURCE[8 * ((2 * lane + side) * PORT_SOURCES + n) +: 8] +: 40];
       end
-      tag = {phase, 3'(LANE_KIND[row][lane]), 6'(LANE_DEST[row][lane])};
+      tag = {phase, LANE_KIND[3 * entry +: 3], LANE_DEST[6 * entry +: 6]};
     end
 
     ccic_cmac_lane #(
@@ -282,36 +289,41 @@ module ccic_engine
       .rst_n(rst_n),
       .test_mode(test_mode),
       .in_valid(valid),
-      .in_a(operand[0]),
-      .in_b(operand[1]),
-      .in_conj(LANE_CONJ[row][lane]),
-      .in_real(LANE_REAL[row][lane]),
+      .in_a(operand[39:0]),
+      .in_b(operand[79:40]),
+      .in_conj(conj),
+      .in_real(real_only),
       .in_tag(tag),
       .out_valid(lane_out_valid[lane]),
-      .out_value(lane_out_value[lane]),
-      .out_tag(lane_out_tag[lane])
+      .out_value(lane_out_value[40 * lane +: 40]),
+      .out_tag(lane_out_tag[LANE_TAG * lane +: LANE_TAG])
     );
   end
 
   // Block sums
 
   for (genvar unit = 0; unit < BSUM_UNITS; unit++) begin : sums
-    localparam int TERMS = BSUM_UNIT_TERMS[unit];
+    localparam int TERMS = int'(BSUM_UNIT_TERMS[4 * unit +: 4]);
     logic                valid;
-    logic [39:0]         terms [TERMS];
+    logic [40*TERMS-1:0] terms;
     logic [BSUM_TAG-1:0] tag;
 
     always_comb begin
       logic phase;
-      phase = BSUM_PHASE[row][unit];
-      valid = BSUM_VALID[row][unit] && phase_live[phase];
+      logic [SELECT_BITS-1:0] select;
+      int entry;
+      entry = BSUM_UNITS * int'(row) + unit;
+      phase = BSUM_PHASE[entry];
+      valid = BSUM_VALID[entry] && phase_live[phase];
       for (int term = 0; term < TERMS; term++) begin
-        terms[term] = '0;
+        select = BSUM_SELECT[(BSUM_TERMS * entry + term) * SELECT_BITS +: SELECT_BITS];
+        terms[40 * term +: 40] = '0;
         for (int n = 0; n < PORT_SOURCES; n++)
-          if (n < BSUM_SOURCE_COUNT[unit][term] && BSUM_SELECT[row][unit][term] == n)
-            terms[term] = terms[term] | source_bus[BSUM_SOURCE[unit][term][n]];
+          if (n < BSUM_SOURCE_COUNT[8 * (BSUM_TERMS * unit + term) +: 8] && int'(select) == n)
+            terms[40 * term +: 40] = terms[40 * term +: 40]
+              | source_bus[40 * BSUM_SOURCE[8 * ((BSUM_TERMS * unit + term) * PORT_SOURCES + n) +: 8] +: 40];
       end
-      tag = {phase, 6'(BSUM_DEST[row][unit])};
+      tag = {phase, BSUM_DEST[6 * entry +: 6]};
     end
 
     ccic_block_sum #(
@@ -325,8 +337,8 @@ module ccic_engine
       .in_terms(terms),
       .in_tag(tag),
       .out_valid(bsum_out_valid[unit]),
-      .out_value(bsum_out_value[unit]),
-      .out_tag(bsum_out_tag[unit])
+      .out_value(bsum_out_value[40 * unit +: 40]),
+      .out_tag(bsum_out_tag[BSUM_TAG * unit +: BSUM_TAG])
     );
   end
 
@@ -338,13 +350,15 @@ module ccic_engine
 
   always_comb begin
     logic phase;
+    logic [SELECT_BITS-1:0] select;
     phase = RECIP_PHASE[row];
+    select = RECIP_SELECT[SELECT_BITS * row +: SELECT_BITS];
     recip_valid = RECIP_VALID[row] && phase_live[phase];
     recip_operand = '0;
     for (int n = 0; n < PORT_SOURCES; n++)
-      if (n < RECIP_SOURCE_COUNT && RECIP_SELECT[row] == n)
-        recip_operand = recip_operand | source_bus[RECIP_SOURCE[n]];
-    recip_tag = {phase, RECIP_WRITE[row], 6'(RECIP_DEST[row]), SCALE_VALID[row], 6'(SCALE_DEST[row])};
+      if (n < RECIP_SOURCE_COUNT && int'(select) == n)
+        recip_operand = recip_operand | source_bus[40 * RECIP_SOURCE[8 * n +: 8] +: 40];
+    recip_tag = {phase, RECIP_WRITE[row], RECIP_DEST[6 * row +: 6], SCALE_VALID[row], SCALE_DEST[6 * row +: 6]};
   end
 
   ccic_recip #(
@@ -401,23 +415,27 @@ module ccic_engine
       factor_step = difference[15:0];
   endfunction
 
-  logic        lane_factor_valid [LANES];
-  logic [2:0]  lane_factor_field [LANES];
-  logic [1:0]  lane_factor_slot [LANES];
-  logic [31:0] lane_factor_data [LANES];
-  logic        lane_diagonal_valid [LANES];
-  logic [15:0] lane_diagonal_data [LANES];
-  logic        lane_diagonal_clamp [LANES];
+  logic [LANES-1:0]    lane_factor_valid;
+  logic [3*LANES-1:0]  lane_factor_field;
+  logic [2*LANES-1:0]  lane_factor_slot;
+  logic [32*LANES-1:0] lane_factor_data;
+  logic [LANES-1:0]    lane_diagonal_valid;
+  logic [16*LANES-1:0] lane_diagonal_data;
+  logic [LANES-1:0]    lane_diagonal_clamp;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : updates
-    logic        lane_phase;
-    logic [2:0]  lane_kind;
+    localparam logic [5:0] FACTOR_FIELDS = LANE_FACTOR_FIELDS[6 * lane +: 6];
+    localparam logic [3:0] DIAGONAL_FIELDS = LANE_DIAGONAL_FIELDS[4 * lane +: 4];
+    logic              lane_phase;
+    logic [2:0]        lane_kind;
+    logic [39:0]       lane_value;
 
-    assign lane_phase = lane_out_tag[lane][9];
-    assign lane_kind = lane_out_tag[lane][8:6];
+    assign lane_phase = lane_out_tag[LANE_TAG * lane + 9];
+    assign lane_kind = lane_out_tag[LANE_TAG * lane + 6 +: 3];
+    assign lane_value = lane_out_value[40 * lane +: 40];
 
     // factor: new u one cycle after the product
-    if (LANE_FACTOR_FIELDS[lane] != '0) begin : factor
+    if (FACTOR_FIELDS != '0) begin : factor
       logic        pending;
       logic        pending_phase;
       logic [2:0]  pending_field;
@@ -441,90 +459,90 @@ module ccic_engine
 
       always_ff @(posedge gated_clock) begin
         pending_phase <= lane_phase;
-        pending_field <= lane_out_tag[lane][2:0];
-        pending_value <= lane_out_value[lane];
+        pending_field <= lane_out_tag[LANE_TAG * lane +: 3];
+        pending_value <= lane_value;
       end
 
       always_comb begin
         old_pair = '0;
         for (int field = 0; field < 6; field++)
-          if (LANE_FACTOR_FIELDS[lane][field] && pending_field == 3'(field))
-            old_pair = old_pair | view_data[pending_phase][32 * field +: 32];
+          if (FACTOR_FIELDS[field] && pending_field == 3'(field))
+            old_pair = old_pair | view_data[256 * pending_phase + 32 * field +: 32];
       end
 
       assign lane_factor_valid[lane] = pending;
-      assign lane_factor_field[lane] = pending_field;
-      assign lane_factor_slot[lane] = phase_slot[pending_phase];
-      assign lane_factor_data[lane] = {factor_step(old_pair[31:16], pending_value[31:16], pending_value[39:32]),
-                                       factor_step(old_pair[15:0], pending_value[15:0], pending_value[39:32])};
+      assign lane_factor_field[3 * lane +: 3] = pending_field;
+      assign lane_factor_slot[2 * lane +: 2] = phase_slot[2 * pending_phase +: 2];
+      assign lane_factor_data[32 * lane +: 32] = {
+        factor_step(old_pair[31:16], pending_value[31:16], pending_value[39:32]),
+        factor_step(old_pair[15:0], pending_value[15:0], pending_value[39:32])
+      };
     end else begin : no_factor
       assign lane_factor_valid[lane] = 1'b0;
-      assign lane_factor_field[lane] = '0;
-      assign lane_factor_slot[lane] = '0;
-      assign lane_factor_data[lane] = '0;
+      assign lane_factor_field[3 * lane +: 3] = '0;
+      assign lane_factor_slot[2 * lane +: 2] = '0;
+      assign lane_factor_data[32 * lane +: 32] = '0;
     end
 
     // diagonal: code() in the last lane stage, exponent field E = e + 62, fraction from mantissa bits 13:4
-    if (LANE_DIAGONAL_FIELDS[lane] != '0) begin : diagonal
+    if (DIAGONAL_FIELDS != '0) begin : diagonal
       always_comb begin
         logic signed [9:0] stored;
         logic [15:0] mantissa;
-        mantissa = lane_out_value[lane][15:0];
-        stored = 10'($signed(lane_out_value[lane][39:32])) + 10'sd62;
+        mantissa = lane_value[15:0];
+        stored = 10'($signed(lane_value[39:32])) + 10'sd62;
         lane_diagonal_valid[lane] = lane_out_valid[lane] && lane_kind == 3'(KIND_DIAGONAL);
-        if (lane_out_value[lane][39:32] == 8'h80 || mantissa[15] || mantissa == '0) begin
-          lane_diagonal_data[lane] = 16'h0000;
+        if (lane_value[39:32] == 8'h80 || mantissa[15] || mantissa == '0) begin
+          lane_diagonal_data[16 * lane +: 16] = 16'h0000;
           lane_diagonal_clamp[lane] = 1'b1;
         end else if (stored > 10'sd63) begin
-          lane_diagonal_data[lane] = 16'hFFFF;
+          lane_diagonal_data[16 * lane +: 16] = 16'hFFFF;
           lane_diagonal_clamp[lane] = 1'b1;
         end else if (stored < 10'sd0) begin
-          lane_diagonal_data[lane] = 16'h0000;
+          lane_diagonal_data[16 * lane +: 16] = 16'h0000;
           lane_diagonal_clamp[lane] = 1'b1;
         end else begin
-          lane_diagonal_data[lane] = {stored[5:0], mantissa[13:4]};
+          lane_diagonal_data[16 * lane +: 16] = {stored[5:0], mantissa[13:4]};
           lane_diagonal_clamp[lane] = 1'b0;
         end
       end
     end else begin : no_diagonal
       assign lane_diagonal_valid[lane] = 1'b0;
-      assign lane_diagonal_data[lane] = '0;
+      assign lane_diagonal_data[16 * lane +: 16] = '0;
       assign lane_diagonal_clamp[lane] = 1'b0;
     end
   end
 
   // Gather the field writes; at most one lane writes a field in a cycle
   always_comb begin
-    for (int field = 0; field < 6; field++) begin
-      factor_valid[field] = 1'b0;
-      factor_slot[field] = '0;
-      factor_data[field] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (LANE_FACTOR_FIELDS[lane][field] && lane_factor_valid[lane] && lane_factor_field[lane] == 3'(field)) begin
+    factor_valid = '0;
+    factor_slot = '0;
+    factor_data = '0;
+    diagonal_valid = '0;
+    diagonal_slot = '0;
+    diagonal_data = '0;
+    clamp_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < 6; field++) begin
+        if (LANE_FACTOR_FIELDS[6 * lane + field] && lane_factor_valid[lane]
+            && lane_factor_field[3 * lane +: 3] == 3'(field)) begin
           factor_valid[field] = 1'b1;
-          factor_slot[field] = factor_slot[field] | lane_factor_slot[lane];
-          factor_data[field] = factor_data[field] | lane_factor_data[lane];
+          factor_slot[2 * field +: 2] = factor_slot[2 * field +: 2] | lane_factor_slot[2 * lane +: 2];
+          factor_data[32 * field +: 32] = factor_data[32 * field +: 32] | lane_factor_data[32 * lane +: 32];
         end
       end
-    end
-    for (int field = 0; field < 4; field++) begin
-      diagonal_valid[field] = 1'b0;
-      diagonal_slot[field] = '0;
-      diagonal_data[field] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (LANE_DIAGONAL_FIELDS[lane][field] && lane_diagonal_valid[lane]
-            && lane_out_tag[lane][1:0] == 2'(field)) begin
+      for (int field = 0; field < 4; field++) begin
+        if (LANE_DIAGONAL_FIELDS[4 * lane + field] && lane_diagonal_valid[lane]
+            && lane_out_tag[LANE_TAG * lane +: 2] == 2'(field)) begin
           diagonal_valid[field] = 1'b1;
-          diagonal_slot[field] = diagonal_slot[field] | phase_slot[lane_out_tag[lane][9]];
-          diagonal_data[field] = diagonal_data[field] | lane_diagonal_data[lane];
+          diagonal_slot[2 * field +: 2] = diagonal_slot[2 * field +: 2]
+                                        | phase_slot[2 * lane_out_tag[LANE_TAG * lane + 9] +: 2];
+          diagonal_data[16 * field +: 16] = diagonal_data[16 * field +: 16] | lane_diagonal_data[16 * lane +: 16];
         end
       end
-    end
-    for (int phase = 0; phase < 2; phase++) begin
-      clamp_count[phase] = '0;
-      for (int lane = 0; lane < LANES; lane++)
-        if (lane_diagonal_valid[lane] && lane_diagonal_clamp[lane] && lane_out_tag[lane][9] == phase[0])
-          clamp_count[phase] = clamp_count[phase] + 3'd1;
+      for (int phase = 0; phase < 2; phase++)
+        if (lane_diagonal_valid[lane] && lane_diagonal_clamp[lane] && lane_out_tag[LANE_TAG * lane + 9] == phase[0])
+          clamp_count[3 * phase +: 3] = clamp_count[3 * phase +: 3] + 3'd1;
     end
   end
 
@@ -542,8 +560,8 @@ module ccic_engine
     end else begin
       result_valid <= result_capture;
       if (result_capture) begin
-        result_y <= capture_error ? ZERO : lane_out_value[RESULT_LANE];
-        result_hph <= capture_error ? ZERO : register_value[HPH_REGISTER[result_phase]];
+        result_y <= capture_error ? ZERO : lane_out_value[40 * RESULT_LANE +: 40];
+        result_hph <= capture_error ? ZERO : register_value[40 * HPH_REGISTER[6 * result_phase +: 6] +: 40];
         result_index <= capture_index;
         result_first <= capture_first;
         result_error <= capture_error;

@@ -14,11 +14,11 @@ module ccic_engine_ctrl
   input  logic [1:0]  issue_slot,
   input  logic        load_valid,
   input  logic [1:0]  load_slot,
-  input  logic [2:0]  clamp_count [2],
+  input  logic [5:0]  clamp_count,
   output logic [4:0]  row,
-  output logic        phase_live [2],
-  output logic        phase_issuing [2],
-  output logic [1:0]  phase_slot [2],
+  output logic [1:0]  phase_live,
+  output logic [1:0]  phase_issuing,
+  output logic [3:0]  phase_slot,
   output logic        result_capture,
   output logic        result_phase,
   output logic [12:0] capture_index,
@@ -63,92 +63,94 @@ module ccic_engine_ctrl
 
   // Carrier contexts, one for each phase of the grid
 
-  logic        active [2];
-  logic        error [2];
-  logic [12:0] index [2];
-  logic        first [2];
-  logic [2:0]  clamps [2];
+  logic [1:0]  active;
+  logic [1:0]  error;
+  logic [25:0] index;
+  logic [1:0]  first;
+  logic [5:0]  clamps;
 
-  for (genvar phase = 0; phase < 2; phase++) begin : carrier
-    localparam logic [4:0] LAST_ROW = 5'((TABLE_ROWS - 1 + phase * TABLE_SLOT) % TABLE_ROWS);
+  always_comb begin
+    for (int phase = 0; phase < 2; phase++) begin
+      phase_issuing[phase] = issue_valid && issue_phase == phase[0];
+      phase_live[phase] = (active[phase] && !error[phase]) || (phase_issuing[phase] && !issue_error);
+    end
+  end
 
-    assign phase_issuing[phase] = issue_valid && issue_phase == phase[0];
-    assign phase_live[phase] = (active[phase] && !error[phase]) || (phase_issuing[phase] && !issue_error);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        active[phase] <= 1'b0;
-        error[phase] <= 1'b0;
-        phase_slot[phase] <= '0;
-        index[phase] <= '0;
-        first[phase] <= 1'b0;
-        clamps[phase] <= '0;
-      end else if (phase_issuing[phase]) begin
-        active[phase] <= 1'b1;
-        error[phase] <= issue_error;
-        phase_slot[phase] <= issue_slot;
-        index[phase] <= issue_index;
-        first[phase] <= issue_first;
-        clamps[phase] <= '0;
-      end else begin
-        if (row == LAST_ROW)
-          active[phase] <= 1'b0;
-        clamps[phase] <= clamps[phase] + 3'(clamp_count[phase]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+      error <= '0;
+      phase_slot <= '0;
+      index <= '0;
+      first <= '0;
+      clamps <= '0;
+    end else begin
+      for (int phase = 0; phase < 2; phase++) begin
+        if (phase_issuing[phase]) begin
+          active[phase] <= 1'b1;
+          error[phase] <= issue_error;
+          phase_slot[2 * phase +: 2] <= issue_slot;
+          index[13 * phase +: 13] <= issue_index;
+          first[phase] <= issue_first;
+          clamps[3 * phase +: 3] <= '0;
+        end else begin
+          if (row == 5'((TABLE_ROWS - 1 + phase * TABLE_SLOT) % TABLE_ROWS))
+            active[phase] <= 1'b0;
+          clamps[3 * phase +: 3] <= clamps[3 * phase +: 3] + clamp_count[3 * phase +: 3];
+        end
       end
     end
   end
 
   // Result of the carrier that reaches its result offset
 
-  always_comb begin
-    result_capture = 1'b0;
-    result_phase = 1'b0;
-    for (int phase = 0; phase < 2; phase++) begin
-      if (active[phase] && row == 5'((RESULT_OFFSET + phase * TABLE_SLOT) % TABLE_ROWS)) begin
-        result_capture = 1'b1;
-        result_phase = phase[0];
-      end
-    end
-    capture_index = index[result_phase];
-    capture_first = first[result_phase];
-    capture_error = error[result_phase];
-    capture_clamps = clamps[result_phase] + 3'(clamp_count[result_phase]);
-  end
+  localparam logic [4:0] RESULT_ROW_A = 5'(RESULT_OFFSET % TABLE_ROWS);
+  localparam logic [4:0] RESULT_ROW_B = 5'((RESULT_OFFSET + TABLE_SLOT) % TABLE_ROWS);
+
+  assign result_phase = active[1] && row == RESULT_ROW_B;
+  assign result_capture = (active[0] && row == RESULT_ROW_A) || result_phase;
+  assign capture_index = index[13 * result_phase +: 13];
+  assign capture_first = first[result_phase];
+  assign capture_error = error[result_phase];
+  assign capture_clamps = clamps[3 * result_phase +: 3] + clamp_count[3 * result_phase +: 3];
 
   // Busy registers. The bit falls in the cycle of the last state write, because the sequencer
   // registers its issue decision and must see the register free one cycle before the next issue.
 
-  logic [4:0] busy_count [4];
+  logic [19:0] busy_count;
 
-  for (genvar slot = 0; slot < 4; slot++) begin : busy
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        busy_count[slot] <= '0;
-      else if (issue_valid && !issue_error && issue_slot == 2'(slot))
-        busy_count[slot] <= 5'(LAST_WRITE);
-      else if (busy_count[slot] != '0)
-        busy_count[slot] <= busy_count[slot] - 5'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_count <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (issue_valid && !issue_error && issue_slot == 2'(slot))
+          busy_count[5 * slot +: 5] <= 5'(LAST_WRITE);
+        else if (busy_count[5 * slot +: 5] != '0)
+          busy_count[5 * slot +: 5] <= busy_count[5 * slot +: 5] - 5'd1;
+      end
     end
-    assign slot_busy[slot] = busy_count[slot] > 5'd1;
   end
 
+  always_comb
+    for (int slot = 0; slot < 4; slot++)
+      slot_busy[slot] = busy_count[5 * slot +: 5] > 5'd1;
+
 `ifndef SYNTHESIS
-  // Issue rules
-  issue_spacing: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_valid |-> since_issue >= 6'(SLOT_CYCLES))
-    else $error("issue %0d cycles after the previous one", since_issue);
-
-  issue_grid: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_valid && !idle |-> row == '0 || row == 5'(TABLE_SLOT))
-    else $error("issue off the slot grid at row %0d", row);
-
-  issue_busy: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_valid && !issue_error |-> !slot_busy[issue_slot])
-    else $error("issue on busy state register %0d", issue_slot);
-
-  load_busy: assert property (@(posedge clk) disable iff (!rst_n)
-    load_valid |-> busy_count[load_slot] == '0)
-    else $error("load of busy state register %0d", load_slot);
+  // Issue and load rules
+  always @(posedge clk) begin
+    if (rst_n && issue_valid) begin
+      assert (since_issue >= 6'(SLOT_CYCLES))
+        else $error("issue %0d cycles after the previous one", since_issue);
+      assert (idle || row == '0 || row == 5'(TABLE_SLOT))
+        else $error("issue off the slot grid at row %0d", row);
+      assert (issue_error || !slot_busy[issue_slot])
+        else $error("issue on busy state register %0d", issue_slot);
+    end
+    if (rst_n && load_valid)
+      assert (busy_count[5 * load_slot +: 5] == '0)
+        else $error("load of busy state register %0d", load_slot);
+  end
 `endif
 
 endmodule

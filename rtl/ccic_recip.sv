@@ -18,29 +18,24 @@ module ccic_recip #(
   output logic [TAG_BITS-1:0] scaled_tag
 );
 
-  // One radix-4 step of floor(2^29 / m): remainder times four against m, 2m and 3m
-  function automatic void divide_step(input logic [16:0] remainder, input logic [16:0] divisor,
-                                      input logic [16:0] divisor3, output logic [16:0] next,
-                                      output logic [1:0] digit);
+  // One radix-4 step of floor(2^29 / m): remainder times four against m, 2m and 3m.
+  // Returns {next remainder, digit}.
+  function automatic logic [18:0] divide_step(input logic [16:0] remainder, input logic [16:0] divisor,
+                                              input logic [16:0] divisor3);
     logic [18:0] shifted;
     logic [18:0] less1, less2, less3;
     shifted = {remainder, 2'b00};
     less1 = shifted - {2'b00, divisor};
     less2 = shifted - {1'b0, divisor, 1'b0};
     less3 = shifted - {2'b00, divisor3};
-    if (!less3[18]) begin
-      digit = 2'd3;
-      next = less3[16:0];
-    end else if (!less2[18]) begin
-      digit = 2'd2;
-      next = less2[16:0];
-    end else if (!less1[18]) begin
-      digit = 2'd1;
-      next = less1[16:0];
-    end else begin
-      digit = 2'd0;
-      next = shifted[16:0];
-    end
+    if (!less3[18])
+      divide_step = {less3[16:0], 2'd3};
+    else if (!less2[18])
+      divide_step = {less2[16:0], 2'd2};
+    else if (!less1[18])
+      divide_step = {less1[16:0], 2'd1};
+    else
+      divide_step = {shifted[16:0], 2'd0};
   endfunction
 
   // Scale factor multiples, refreshed every cycle from the stable configuration
@@ -84,7 +79,7 @@ module ccic_recip #(
     // 2^15 / m is 2 only for m = 2^14
     digits1[3:2] = (in_value[14:0] == 15'h4000) ? 2'd2 : 2'd1;
     start = 17'h08000 - (digits1[3] ? {divisor[15:0], 1'b0} : divisor);
-    divide_step(start, divisor, divisor3, remainder1, digit);
+    {remainder1, digit} = divide_step(start, divisor, divisor3);
     digits1[1:0] = digit;
   end
 
@@ -122,14 +117,14 @@ module ccic_recip #(
 
   // Stages 2 and 3 and the output cycle: two digits each, scaled product accumulated alongside
 
-  logic                middle_valid [2];
-  logic [TAG_BITS-1:0] middle_tag [2];
-  logic [16:0]         middle_divisor [2];
-  logic [16:0]         middle_divisor3 [2];
-  logic [16:0]         middle_remainder [2];
-  logic [15:0]         middle_quotient [2];
-  logic [30:0]         middle_scaled [2];
-  logic [7:0]          middle_exponent [2];
+  logic [1:0]            middle_valid;
+  logic [2*TAG_BITS-1:0] middle_tag;
+  logic [2*17-1:0]       middle_divisor;
+  logic [2*17-1:0]       middle_divisor3;
+  logic [2*17-1:0]       middle_remainder;
+  logic [2*16-1:0]       middle_quotient;
+  logic [2*31-1:0]       middle_scaled;
+  logic [2*8-1:0]        middle_exponent;
   logic [15:0]         last_quotient;
   logic [30:0]         last_scaled;
 
@@ -157,21 +152,21 @@ module ccic_recip #(
       assign exponent_in = stage1_exponent;
     end else begin : later
       assign valid_in = middle_valid[stage - 1];
-      assign tag_in = middle_tag[stage - 1];
-      assign divisor_in = middle_divisor[stage - 1];
-      assign divisor3_in = middle_divisor3[stage - 1];
-      assign remainder_in = middle_remainder[stage - 1];
-      assign quotient_in = middle_quotient[stage - 1];
-      assign scaled_in = middle_scaled[stage - 1];
-      assign exponent_in = middle_exponent[stage - 1];
+      assign tag_in = middle_tag[(stage - 1) * TAG_BITS +: TAG_BITS];
+      assign divisor_in = middle_divisor[(stage - 1) * 17 +: 17];
+      assign divisor3_in = middle_divisor3[(stage - 1) * 17 +: 17];
+      assign remainder_in = middle_remainder[(stage - 1) * 17 +: 17];
+      assign quotient_in = middle_quotient[(stage - 1) * 16 +: 16];
+      assign scaled_in = middle_scaled[(stage - 1) * 31 +: 31];
+      assign exponent_in = middle_exponent[(stage - 1) * 8 +: 8];
     end
 
     always_comb begin
       logic [16:0] remainder;
       logic [1:0] high_digit;
       logic [1:0] low_digit;
-      divide_step(remainder_in, divisor_in, divisor3_in, remainder, high_digit);
-      divide_step(remainder, divisor_in, divisor3_in, remainder_out, low_digit);
+      {remainder, high_digit} = divide_step(remainder_in, divisor_in, divisor3_in);
+      {remainder_out, low_digit} = divide_step(remainder, divisor_in, divisor3_in);
       quotient_out = quotient_in | (16'({high_digit, low_digit}) << (8 - 4 * stage));
       // the two digits settled one stage earlier
       scaled_out = scaled_in + scale_term(quotient_in[15 - 4 * stage -: 2], 7 - 2 * stage, scale1, scale3)
@@ -218,13 +213,13 @@ module ccic_recip #(
       end
 
       assign middle_valid[stage] = valid_reg;
-      assign middle_tag[stage] = tag_reg;
-      assign middle_divisor[stage] = divisor_reg;
-      assign middle_divisor3[stage] = divisor3_reg;
-      assign middle_remainder[stage] = remainder_reg;
-      assign middle_quotient[stage] = quotient_reg;
-      assign middle_scaled[stage] = scaled_reg;
-      assign middle_exponent[stage] = exponent_reg;
+      assign middle_tag[stage * TAG_BITS +: TAG_BITS] = tag_reg;
+      assign middle_divisor[stage * 17 +: 17] = divisor_reg;
+      assign middle_divisor3[stage * 17 +: 17] = divisor3_reg;
+      assign middle_remainder[stage * 17 +: 17] = remainder_reg;
+      assign middle_quotient[stage * 16 +: 16] = quotient_reg;
+      assign middle_scaled[stage * 31 +: 31] = scaled_reg;
+      assign middle_exponent[stage * 8 +: 8] = exponent_reg;
     end
   end
 
@@ -242,17 +237,17 @@ module ccic_recip #(
     logic [15:0] mantissa;
     if (quotient[15]) begin
       mantissa = {1'b0, quotient[15:1]};
-      recip_exponent = -10'($signed(middle_exponent[1])) - 10'sd28;
+      recip_exponent = -10'($signed(middle_exponent[15:8])) - 10'sd28;
     end else begin
       mantissa = quotient;
-      recip_exponent = -10'($signed(middle_exponent[1])) - 10'sd29;
+      recip_exponent = -10'($signed(middle_exponent[15:8])) - 10'sd29;
     end
     recip_zero = recip_exponent < -10'sd127;
     out_value = recip_zero ? {8'h80, 32'h0} : {recip_exponent[7:0], 16'h0000, mantissa};
   end
 
   assign out_valid = middle_valid[1];
-  assign out_tag = middle_tag[1];
+  assign out_tag = middle_tag[2*TAG_BITS-1:TAG_BITS];
 
   // Stage 4: last two digits of the scaled product, normalise
 
@@ -280,7 +275,7 @@ module ccic_recip #(
   end
 
   always_ff @(posedge stage4_clock) begin
-    stage4_tag <= middle_tag[1];
+    stage4_tag <= middle_tag[2*TAG_BITS-1:TAG_BITS];
     stage4_scaled <= scaled_partial;
     stage4_digits[0] <= quotient[3:2];
     stage4_digits[1] <= quotient[1:0];

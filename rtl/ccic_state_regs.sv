@@ -3,24 +3,32 @@
 module ccic_state_regs #(
   parameter int VIEWS = 2
 ) (
-  input  logic         clk,
-  input  logic         test_mode,
-  input  logic         load_valid,
-  input  logic [1:0]   load_slot,
-  input  logic [255:0] load_data,
-  input  logic         factor_valid [6],
-  input  logic [1:0]   factor_slot [6],
-  input  logic [31:0]  factor_data [6],
-  input  logic         diagonal_valid [4],
-  input  logic [1:0]   diagonal_slot [4],
-  input  logic [15:0]  diagonal_data [4],
-  input  logic [1:0]   view_slot [VIEWS],
-  output logic [255:0] view_data [VIEWS],
-  input  logic [1:0]   store_slot,
-  output logic [255:0] store_data
+  input  logic               clk,
+  input  logic               test_mode,
+  input  logic               load_valid,
+  input  logic [1:0]         load_slot,
+  input  logic [255:0]       load_data,
+  input  logic [5:0]         factor_valid,
+  input  logic [11:0]        factor_slot,
+  input  logic [191:0]       factor_data,
+  input  logic [3:0]         diagonal_valid,
+  input  logic [7:0]         diagonal_slot,
+  input  logic [63:0]        diagonal_data,
+  input  logic [2*VIEWS-1:0] view_slot,
+  output logic [256*VIEWS-1:0] view_data,
+  input  logic [1:0]         store_slot,
+  output logic [255:0]       store_data
 );
 
-  logic [255:0] words [4];
+  // field k of the word: six u pairs of 32 bits, then four d codes of 16 bits
+  logic [4*256-1:0] words;
+  logic [9:0]       field_valid;
+  logic [19:0]      field_slot;
+  logic [255:0]     field_data;
+
+  assign field_valid = {diagonal_valid, factor_valid};
+  assign field_slot = {diagonal_slot, factor_slot};
+  assign field_data = {diagonal_data, factor_data};
 
   for (genvar slot = 0; slot < 4; slot++) begin : register
     logic loading;
@@ -36,13 +44,8 @@ module ccic_state_regs #(
       logic [WIDTH-1:0] stored;
       logic             gated_clock;
 
-      if (field < 6) begin : factor
-        assign writing = factor_valid[field] && factor_slot[field] == 2'(slot);
-        assign next = loading ? load_data[BASE +: WIDTH] : factor_data[field];
-      end else begin : diagonal
-        assign writing = diagonal_valid[field - 6] && diagonal_slot[field - 6] == 2'(slot);
-        assign next = loading ? load_data[BASE +: WIDTH] : diagonal_data[field - 6];
-      end
+      assign writing = field_valid[field] && field_slot[2 * field +: 2] == 2'(slot);
+      assign next = loading ? load_data[BASE +: WIDTH] : field_data[BASE +: WIDTH];
 
       ccic_clock_gate gate (
         .clk(clk),
@@ -54,15 +57,15 @@ module ccic_state_regs #(
       always_ff @(posedge gated_clock)
         stored <= next;
 
-      assign words[slot][BASE +: WIDTH] = stored;
+      assign words[256 * slot + BASE +: WIDTH] = stored;
     end
   end
 
   // read ports
   for (genvar view = 0; view < VIEWS; view++) begin : read
-    assign view_data[view] = words[view_slot[view]];
+    assign view_data[256 * view +: 256] = words[256 * view_slot[2 * view +: 2] +: 256];
   end
 
-  assign store_data = words[store_slot];
+  assign store_data = words[256 * store_slot +: 256];
 
 endmodule
