@@ -13,10 +13,11 @@ You can reproduce every figure on this page with::
 
    python3 model/ccic_accuracy.py --seed 5 --symbols 20
 
-Seed 5 and 20 symbols are the defaults. The run takes under a minute on two
-processes. It ends with ``PASS``, or with ``FAIL`` and a non-zero exit status
-when a difference exceeds 0.5 dB, an output falls outside its format or a
-stability run ends with a diagonal at a limit of its code.
+Seed 5 and 20 symbols are the defaults. The run takes under two minutes on
+two processes. It ends with ``PASS``, or with ``FAIL`` and a non-zero exit
+status when a difference exceeds 0.5 dB, an output falls outside its format,
+a stability run ends with a diagonal at a limit of its code or a long run
+clamps a diagonal.
 
 Stimulus
 --------
@@ -74,33 +75,33 @@ given for comparison.
    * - 20 dB
      - -7.62
      - -7.61
-     - -0.02
+     - -0.01
      - -23.06
      - -6.87
      - -6.85
      - -0.02
      - -11.88
    * - 30 dB
-     - -7.74
+     - -7.72
      - -7.71
-     - -0.02
+     - -0.01
      - -18.42
-     - -6.89
+     - -6.88
      - -6.87
-     - -0.02
+     - -0.01
      - -6.64
    * - 40 dB
-     - -8.65
+     - -8.61
      - -8.60
-     - -0.06
+     - -0.02
      - -9.63
-     - -8.45
+     - -8.41
      - -8.40
-     - -0.05
+     - -0.01
      - 0.09
 
 No diagonal was clamped in these runs. The fixed-point canceller stays within
-0.06 dB of the floating-point MVDR at every level.
+0.02 dB of the floating-point MVDR at every level.
 
 Note that the floating-point MVDR itself is far above MRC where the
 interferer is weak. P is estimated from carriers that contain the wanted
@@ -129,45 +130,45 @@ default set except the last.
      - Error, float (dB)
    * - Interferer 30 dB
      - 0
-     - -21.9 to -12.1
-     - 1.266
+     - -21.8 to -12.1
+     - 1.267
      - 0
-     - -7.67
+     - -7.69
      - -7.68
    * - Interferer 40 dB
      - 0
-     - -21.5 to -12.3
-     - 1.326
+     - -21.4 to -12.3
+     - 1.327
      - 0
-     - -7.63
+     - -7.60
      - -7.61
    * - x = 0 on every branch
      - 0
-     - -12.0 to 4.5
+     - -12.0 to 5.1
      - 0
      - 0
      - 0.00
      - 0.00
    * - h = 0 on every branch
      - 0
-     - -21.9 to -12.1
-     - 1.266
+     - -21.8 to -12.1
+     - 1.267
      - 1,200
      - 0.00
      - -
    * - Branch 3 dead (x and h zero)
      - 0
-     - -21.9 to 4.6
-     - 0.972
+     - -21.8 to 5.2
+     - 0.973
      - 0
-     - -9.88
+     - -9.94
      - -9.93
    * - ``LAMBDA`` written as 0 (0.75)
      - 0
-     - -19.7 to -8.9
-     - 2.230
+     - -19.7 to -8.8
+     - 2.232
      - 0
-     - -2.49
+     - -2.48
      - -2.37
 
 In every run each diagonal of the final state lies strictly inside the code
@@ -175,10 +176,43 @@ range, no operation overflows, and every output is a defined 14-bit carrier
 with its weight. The script fails a run where this does not hold.
 
 With x = 0, and on a dead branch, the diagonal grows by 1/lambda at each
-update, less the truncation of its 10-bit fraction, from 2^-12 to about
-2^4.5 in 1,200 updates. At the default lambda it would reach the largest
-code after about 2,000 updates and stay clamped there. The test case
-``limits_zero_x`` reaches that clamp at lambda 0.75. With x = 0 the combined
-carrier is zero, and with h = 0 h^H P h is zero, so that carrier leaves with
-zero carrier and zero weight. Both runs therefore show the error of an
-all-zero output, 0 dB.
+update, from 2^-12 to about 2^5.1 in 1,200 updates. At the default lambda
+it would reach the largest code after about 2,000 updates and stay clamped
+there. The test case ``limits_zero_x`` reaches that clamp at lambda 0.75.
+With x = 0 the combined carrier is zero, and with h = 0 h^H P h is zero, so
+that carrier leaves with zero carrier and zero weight. Both runs therefore
+show the error of an all-zero output, 0 dB.
+
+Lambda near one
+---------------
+
+The same group also runs for 2,500 symbols (30,000 updates) with the
+interferer 30 dB above the noise and ``LAMBDA`` close to its upper clamp.
+The code() conversion rounds the fraction of a new diagonal to nearest,
+because a truncated fraction loses about 2^-11 of the diagonal at every
+update, which above ``LAMBDA`` 0x7FF1 is more than 1/lambda restores and lets
+a diagonal without data decay to the bottom code.
+
+.. list-table:: One group over 30,000 updates
+   :header-rows: 1
+
+   * - ``LAMBDA``
+     - Clamps
+     - Diagonal range (log2)
+     - Error, fixed (dB)
+     - Error, float (dB)
+     - Difference (dB)
+   * - 0x7FFF
+     - 0
+     - -28.6 to -12.1
+     - -7.95
+     - -7.75
+     - -0.20
+   * - 0x7FC0
+     - 0
+     - -24.0 to -12.1
+     - -7.73
+     - -7.69
+     - -0.04
+
+The script prints the same runs with the truncating code() for comparison.

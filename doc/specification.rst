@@ -97,9 +97,13 @@ reference model and the RTL agree bit for bit.
      - The parts of a times 2^F, rounded half up: shift right by -(e + F)
        after adding half of the last kept bit, or left.
    * - code(a)
-     - To a 16-bit code. E = e + 62, M = bits 13:4 of the mantissa
-       (truncated). Below the smallest code, or not positive, gives 0x0000;
-       above the largest gives 0xFFFF. For a diagonal this counts as a clamp.
+     - To a 16-bit code. E = e + 62, and M is bits 13:4 of the mantissa
+       rounded half up, by adding 8 to the mantissa before bits 3 to 0 are
+       dropped. When the rounding carries out of M, M is 0 and E is one
+       higher. The clamps apply to the rounded value. Below the smallest
+       code, or not positive, gives 0x0000, and above the largest gives
+       0xFFFF. For a diagonal a clamp is counted, and for the weight it is
+       not.
 
 The sequence of operations for one carrier is the function ``carrier`` in
 ``model/ccic_arith.py``; it names each intermediate value as above.

@@ -23,6 +23,8 @@ LEVELS = (0, 20, 30, 40)
 LIMIT_DB = 0.5
 STABILITY_SYMBOLS = 100
 STABILITY_CARRIER = 900
+LONG_UPDATES = 30000
+LONG_LAMBDAS = (0x7FFF, 0x7FC0)
 WORKERS = 2
 
 
@@ -229,6 +231,68 @@ def stability(pool, seed):
     return pool.map(stability_run, jobs)
 
 
+def truncating_code(a):
+    """code() with the fraction truncated, for comparison."""
+    re, _, exp = a
+    if arith.is_zero(a) or re <= 0:
+        return (0, True)
+    stored = exp + 14 + arith.D_BIAS
+    if stored > arith.D_EXP_MAX:
+        return ((arith.D_EXP_MAX << 10) | arith.D_MANT_MAX, True)
+    if stored < 0:
+        return (0, True)
+    return ((stored << 10) | ((re >> 4) & 0x3FF), False)
+
+
+CODE_RULES = {"round": arith.c_to_d, "truncate": truncating_code}
+
+
+def long_run(job):
+    seed, level, lambda_code, rule = job
+    stimulus = Stimulus(seed, level)
+    group = group_of(STABILITY_CARRIER)
+    carriers = [k for k in range(CARRIERS) if group_of(k) == group]
+    config = ConfigSet(lambda_code=lambda_code)
+    reference = FloatCanceller(config, 1)
+    scale = 2.0 ** -config.out_shift
+    fixed, floating, data = [], [], []
+    d_codes = []
+
+    # Swap code() in this worker only, and restore it for the next job.
+    arith.c_to_d = CODE_RULES[rule]
+    try:
+        canceller = Canceller(config)
+        for n in range(LONG_UPDATES // len(carriers)):
+            symbol = stimulus.symbol(n)
+            for k in carriers:
+                x, h = symbol.carrier(k)
+                result = canceller.process(k, False, x, h)
+                fixed.append(complex(*result.carrier) * scale)
+                floating.append(reference.step([0], to_complex([x]), to_complex([h]))[0])
+                data.append(symbol.data[k])
+                d_codes.extend(canceller.states[group]["d"])
+    finally:
+        arith.c_to_d = CODE_RULES["round"]
+
+    half = len(fixed) // 2
+    return {
+        "lambda": lambda_code,
+        "rule": rule,
+        "updates": len(fixed),
+        "clamps": canceller.clamps,
+        "d_low": np.log2(d_value(min(d_codes))),
+        "d_high": np.log2(d_value(max(d_codes))),
+        "fixed": error_db(np.array(fixed[half:]), np.array(data[half:])),
+        "float": error_db(np.array(floating[half:]), np.array(data[half:])),
+    }
+
+
+def long_lambda(pool, seed):
+    jobs = [(seed, 30, code, rule) for code in LONG_LAMBDAS for rule in ("truncate", "round")]
+    print(f"long runs: group {group_of(STABILITY_CARRIER)} over {LONG_UPDATES} updates", flush=True)
+    return pool.map(long_run, jobs)
+
+
 def print_accuracy(rows, seed, symbols):
     print()
     print(f"Output error power relative to the data, seed {seed}, symbols {symbols // 2} to {symbols - 1}")
@@ -272,6 +336,23 @@ def print_stability(rows):
     return failed
 
 
+def print_long(rows):
+    print()
+    print("Long runs near lambda 1, interferer 30 dB (truncate: code() before rounding, for comparison)")
+    print(f"{'LAMBDA':>6} {'code()':>8} {'updates':>7} {'clamps':>6} {'d range (log2)':>16} "
+          f"{'fixed':>7} {'float':>7} {'diff':>6}")
+    failed = False
+    for row in rows:
+        diff = row["fixed"] - row["float"]
+        line = (f"{row['lambda']:>#6x} {row['rule']:>8} {row['updates']:>7} {row['clamps']:>6} "
+                f"{row['d_low']:>7.1f} to {row['d_high']:>5.1f} {row['fixed']:>7.2f} {row['float']:>7.2f} {diff:>6.2f}")
+        if row["rule"] == "round" and (row["clamps"] or abs(diff) > LIMIT_DB):
+            line += "  over the limit"
+            failed = True
+        print(line)
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=SEED)
@@ -281,8 +362,10 @@ def main():
     with Pool(WORKERS) as pool:
         rows = accuracy(pool, args.seed, args.symbols)
         stable = stability(pool, args.seed)
+        long_rows = long_lambda(pool, args.seed)
     failed = print_accuracy(rows, args.seed, args.symbols)
     failed |= print_stability(stable)
+    failed |= print_long(long_rows)
     print()
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0

@@ -129,11 +129,18 @@ def c_to_d(a):
     if is_zero(a) or re <= 0:
         return (0, True)
     stored = exp + 14 + D_BIAS
+
+    # round the fraction to nearest, carrying into the exponent
+    fraction = (re + (1 << 3)) >> 4
+    if fraction >= 1 << 11:
+        fraction >>= 1
+        stored += 1
+
     if stored > D_EXP_MAX:
         return ((D_EXP_MAX << 10) | D_MANT_MAX, True)
     if stored < 0:
         return (0, True)
-    return ((stored << 10) | ((re >> 4) & 0x3FF), False)
+    return ((stored << 10) | (fraction & 0x3FF), False)
 
 
 def less_than(a, b):

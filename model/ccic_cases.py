@@ -29,6 +29,9 @@ LOW_BAND = range(0, 48)
 # WEIGHT_MIN of 0xB400 zeroes roughly a fifth of the carriers after set B
 SET_B = ConfigSet(lambda_code=0x7C00, init_diag=0x8C00, weight_min=0xB400, out_shift=10)
 
+# 2^-18, for limits_tiny
+TINY_DIAG = 0x7800
+
 
 class Case:
     def __init__(self, name, set_a=ConfigSet(), set_b=None, reinitialise=False):
@@ -222,7 +225,8 @@ def reinit():
 
 
 def diag():
-    case = Case("diag", ConfigSet(init_diag=0xA200, out_shift=9))
+    # Low fraction bits set in INIT_DIAG, so that every bit of the initial code reaches the outputs.
+    case = Case("diag", ConfigSet(init_diag=0xA2B5, out_shift=9))
     case.add_symbol(Stimulus(7, 35.0), 0, range(300))
     return case
 
@@ -305,6 +309,28 @@ def limits_correlated():
     return case
 
 
+def limits_tiny():
+    # A diagonal near 2^-18 moves u by a few LSBs at a time, so a sample of 1 against a u of
+    # one LSB leaves a lane product of -1, which the lane normalises by 32 bits.
+    case = Case("limits_tiny", ConfigSet(init_diag=TINY_DIAG))
+    rng = np.random.default_rng([17, 99])
+    for n in range(12):
+        for k in LOW_BAND:
+            x = pairs(rng.integers(-3, 4, (4, 2)))
+            h = pairs(rng.integers(-3, 4, (4, 2)))
+            case.add(k, k == 0, x, h)
+    return case
+
+
+def race():
+    # Repeat carrier 23 after carrier 24, while its group 1 may be chosen for eviction.
+    case = Case("race")
+    symbol = Stimulus(16, 35.0).symbol(0)
+    for k in list(range(25)) + [23] + list(range(25, 61)):
+        case.add(k, k == 0, *symbol.carrier(k))
+    return case
+
+
 def short():
     case = Case("short")
     case.add_symbol(Stimulus(14, 35.0), 0, range(60))
@@ -326,6 +352,8 @@ CASES = {
     "limits_lambda_zero": limits_lambda_zero,
     "limits_saturated": limits_saturated,
     "limits_correlated": limits_correlated,
+    "limits_tiny": limits_tiny,
+    "race": race,
     "short": short,
 }
 

@@ -56,6 +56,7 @@ module ccic_combiner (
     logic [15:0] minimum_mantissa;
     logic signed [9:0] shift;
     logic signed [9:0] stored;
+    logic [12:0] rounded;
 
     // threshold against WEIGHT_MIN taken as a block-floating value
     hph_zero = result_hph[39:32] == 8'h80;
@@ -73,14 +74,15 @@ module ccic_combiner (
     shift = -10'($signed(result_y[39:32])) - 10'($signed({1'b0, cfg_out_shift}));
     carrier = {scale_part(result_y[31:16], shift), scale_part(result_y[15:0], shift)};
 
-    // code(hph), saturating
-    stored = 10'($signed(result_hph[39:32])) + 10'sd62;
+    // code(hph), rounded and saturating
+    rounded = 13'(result_hph[14:3]) + 13'd1;
+    stored = 10'($signed(result_hph[39:32])) + 10'sd62 + 10'(rounded[12]);
     if (result_hph[15] || result_hph[15:0] == '0 || stored < 10'sd0)
       weight = 16'h0000;
     else if (stored > 10'sd63)
       weight = 16'hFFFF;
     else
-      weight = {stored[5:0], result_hph[13:4]};
+      weight = {stored[5:0], rounded[10:1]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

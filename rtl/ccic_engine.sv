@@ -484,13 +484,15 @@ module ccic_engine
       assign lane_factor_data[32 * lane +: 32] = '0;
     end
 
-    // diagonal: code() in the last lane stage, exponent field E = e + 62, fraction from mantissa bits 13:4
+    // diagonal: code() in the last lane stage, exponent field E = e + 62, fraction from mantissa bits 13:4 rounded at bit 3
     if (DIAGONAL_FIELDS != '0) begin : diagonal
       always_comb begin
         logic signed [9:0] stored;
         logic [15:0] mantissa;
+        logic [12:0] rounded;
         mantissa = lane_value[15:0];
-        stored = 10'($signed(lane_value[39:32])) + 10'sd62;
+        rounded = 13'(mantissa[14:3]) + 13'd1;
+        stored = 10'($signed(lane_value[39:32])) + 10'sd62 + 10'(rounded[12]);
         lane_diagonal_valid[lane] = lane_out_valid[lane] && lane_kind == 3'(KIND_DIAGONAL);
         if (lane_value[39:32] == 8'h80 || mantissa[15] || mantissa == '0) begin
           lane_diagonal_data[16 * lane +: 16] = 16'h0000;
@@ -502,7 +504,7 @@ module ccic_engine
           lane_diagonal_data[16 * lane +: 16] = 16'h0000;
           lane_diagonal_clamp[lane] = 1'b1;
         end else begin
-          lane_diagonal_data[16 * lane +: 16] = {stored[5:0], mantissa[13:4]};
+          lane_diagonal_data[16 * lane +: 16] = {stored[5:0], rounded[10:1]};
           lane_diagonal_clamp[lane] = 1'b0;
         end
       end

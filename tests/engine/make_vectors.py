@@ -202,6 +202,20 @@ def main():
     directed.append(("largest samples", 0x7EB8, 0, 11, base, [(-2048, -2048), (2047, 2047), (-2048, 2047), (2047, -2048)],
                      [(-2048, -2048)] * 4))
     directed.append(("smallest samples", 0x7EB8, 0, 11, base, [(1, 0), (0, -1), (-1, -1), (1, 1)], [(0, 1)] * 4))
+
+    # raw samples of one LSB against u of one LSB leave lane products of -1, normalised by 32 bits
+    unit_u = {"u": [(-1, 0), (0, 0), (0, 1), (0, 0), (0, 1), (0, 0)], "d": base["d"]}
+    directed.append(("unit products", 0x7EB8, 0, 11, unit_u, [(1, 0), (0, -1), (1, 0), (0, 0)], h_random))
+
+    # code() rounding that carries into the exponent, below and at the top of the code range
+    zero_u = [(0, 0)] * 6
+    carry_d = {"u": zero_u, "d": [0xFE00, 0xFA00, 0x9000, 0xFA00]}
+    directed.append(("diagonal carry", 24576, 0, 11, carry_d, [(0, 0)] * 4, h_random))
+    weight_h = [(3, 3), (0, 0), (0, 0), (0, 0)]
+    for name, code in (("weight carry", (58 << 10) | 796), ("weight carry at the top", (59 << 10) | 796)):
+        state = {"u": zero_u, "d": [code, 0x9000, 0x9000, 0x9000]}
+        directed.append((name, 0x7EB8, 0, 11, state, [(5, 5)] * 4, weight_h))
+
     for name, lambda_code, weight_min, out_shift, state, x, h in directed:
         config_id, config = writer.add_config(lambda_code, weight_min, out_shift)
         if writer.carrier(config_id, config, 0, state, x, h, load=True) is None:

@@ -2,7 +2,7 @@
 # Engine unit test: vectors from the model, Verilator build, run
 set -e
 cd "$(dirname "$0")/../.."
-out=build/engine
+out=${1:-build/engine}
 mkdir -p "$out"
 
 echo "engine: writing vectors"

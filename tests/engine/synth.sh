@@ -2,7 +2,7 @@
 # Engine cell count with the flow's synthesis settings, sky130hd slow corner
 set -e
 cd "$(dirname "$0")/../.."
-out=build/engine
+out=${OUT:-build/engine}
 mkdir -p "$out"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

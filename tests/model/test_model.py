@@ -21,7 +21,7 @@ from ccic_accuracy import FloatCanceller, to_complex
 from ccic_model import GROUPS, MAX_INDEX, Canceller, ConfigSet, group_of
 from ccic_stimulus import Stimulus
 
-FRESH_CASES = ("short", "boundary", "errors", "reinit")
+FRESH_CASES = ("short", "boundary", "errors", "reinit", "race")
 
 
 def carrier_of(stimulus, n, k):
@@ -130,6 +130,24 @@ def test_close_to_float():
     floating = np.array(floating)
     ratio = np.mean(np.abs(fixed - floating) ** 2) / np.mean(np.abs(floating) ** 2)
     assert 10 * np.log10(ratio) < -30, f"fixed point {10 * np.log10(ratio):.1f} dB from float"
+
+
+def test_code_rounds():
+    # (mantissa, exponent) of a positive real against its code and clamp
+    expected = [
+        ((0x4007, -40), (0x5800, False)),
+        ((0x4008, -40), (0x5801, False)),
+        ((0x7FF7, -40), (0x5BFF, False)),
+        ((0x7FF8, -40), (0x5C00, False)),
+        ((0x7FF8, 1), (0xFFFF, True)),
+        ((0x7FF7, 1), (0xFFFF, False)),
+        ((0x7FF8, -63), (0x0000, False)),
+        ((0x7FF7, -63), (0x0000, True)),
+        ((-0x4000, -40), (0x0000, True)),
+    ]
+    for (mantissa, exp), code in expected:
+        assert arith.c_to_d((mantissa, 0, exp)) == code, f"code of {mantissa:#x} at {exp}"
+    assert arith.c_to_d((0, 0, arith.EXP_ZERO)) == (0x0000, True)
 
 
 def test_hex_fields():
