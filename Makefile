@@ -51,7 +51,7 @@ early-ihp: build/ccic_ihp/synth.v
 	signoff run signoff/ccic_ihp.toml --early build/ccic_ihp/synth.v --out build/signoff/ccic_ihp.early
 
 # Checks of every landing
-ci: check-cases model-test bench early check-floorplan
+ci: check-cases model-test bench ci-place early check-floorplan
 
 clean:
 	rm -rf build/ccic build/ccic_ihp build/signoff

@@ -1,0 +1,295 @@
+Floorplan and clocking
+======================
+
+The canceller is an east-west strip of about 5:1 on sky130hd. The engine sits
+in the middle, between the carrier input pins above it and the carrier output
+pins below it, which is the block's main data flow. The eight state SRAMs
+stand in two groups of 2 x 2, one either side of the engine, and the ends of
+the strip hold the register ring and the scan connections. The flow builds
+the floorplan, the power grid and the placement from the synthesized netlist
+with ``make floorplan``, ``make pdn`` and ``make place``.
+
+Outline
+-------
+
+Utilization is counted as the placer and the sign-off count it: standard
+cells, tap cells and macros over the core area. The floorplan starts at 46%.
+The core height follows from the macros: two rows of SRAMs (416.54 um each)
+and a channel of 260 um between them give 402 rows of 2.72 um. The width is
+then solved for the utilization from the synthesized cell area, with a tap
+cell (0.46 x 2.72 um) every 28 um of row counted on the rows that the macros
+leave free. Taps then take a share t = 1.25 / (28 x 2.72) = 1.64% of the
+area outside the macros, and for a utilization U and core height H
+
+.. code-block:: text
+
+   W = (A_cells + A_macros x (1 - t)) / ((U - t) x H)
+
+.. list-table:: Outline from the synthesized netlist
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells (81,953 after synthesis)
+     - 0.504 mm2
+   * - Macros, 8 x 683.10 x 416.54 um
+     - 2.276 mm2
+   * - Tap cells, 51,359
+     - 0.064 mm2
+   * - Core, 5,655.70 x 1,093.44 um
+     - 6.184 mm2
+   * - Utilization
+     - 46.0%
+   * - Die, 5,680.54 x 1,120.64 um
+     - 6.366 mm2
+
+The die extends 12.42 um beyond the core on the west and east sides and
+13.60 um on the north and south sides, which puts the core's corner on the
+site and row grid. At least 10 um is needed on every side, because each
+macro's unused port-1 pins lie on its outer edge, flush with the core edge.
+The flow repeats this derivation at every synthesis (setting
+``CORE_UTILIZATION``), so you refit the outline by running the floorplan
+stage again. Once the RTL is frozen, you fix the width with ``CORE_WIDTH``, so
+that later netlists keep the outline.
+
+Macros
+------
+
+Port 0 of ``sky130_sram_2kbyte_1rw1r_32x512_8`` has its data, mask and low
+address pins on one long edge and its clock, select, write enable and upper
+address pins on a short edge. Each macro is turned so that its data edge
+faces the channel between the rows and its control edge faces the engine.
+The floorplan stage reads both edges from the LEF and chooses the
+orientation, so a different macro view cannot silently turn a macro the
+wrong way. Macro m holds bits 32m+31 to 32m of the state word.
+
+.. list-table:: Macro placement (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Group, row
+     - Orientation
+     - Location
+   * - ``g_macro[0]``
+     - west, north
+     - MY
+     - 162.42, 690.50
+   * - ``g_macro[1]``
+     - west, north
+     - MY
+     - 905.52, 690.50
+   * - ``g_macro[2]``
+     - west, south
+     - R180
+     - 162.42, 13.60
+   * - ``g_macro[3]``
+     - west, south
+     - R180
+     - 905.52, 13.60
+   * - ``g_macro[4]``
+     - east, north
+     - R0
+     - 4,091.92, 690.50
+   * - ``g_macro[5]``
+     - east, north
+     - R0
+     - 4,835.02, 690.50
+   * - ``g_macro[6]``
+     - east, south
+     - MX
+     - 4,091.92, 13.60
+   * - ``g_macro[7]``
+     - east, south
+     - MX
+     - 4,835.02, 13.60
+
+Each row is flush with the north or south core edge, because rows narrower
+than 14 um beside a macro get no tap cell. The columns of a group are 60 um
+apart, and each group leaves 150 um of the strip's end free for the ring node
+and the scan connections. The engine spans x = 1,588.62 to 4,091.92 um.
+Every location is on the 5 nm manufacturing grid.
+
+The channel of each group holds the capture and write registers of its
+macros. The read pins allow 27.6 fF, about 150 um of wire, so the capture
+registers must stay beside the pins. The channel's two mouths carry soft
+placement blockages 30 um wide, which keep the placer from packing logic
+where the channel's wires leave it. Each macro has a halo of 5 um in which no
+row is left.
+
+Pins
+----
+
+The pins are placed from the hand-written file ``flow/pin_order.cfg``. Each
+section of it names an edge and a span, and its ports are spread evenly over
+that span in the order written. North and south pins are on met2, west and
+east pins on met3.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports
+   * - North
+     - engine
+     - ``in_valid``, ``in_ready``, ``in_first``, ``in_branch``, ``clk``,
+       ``rst_n``, ``in_estimate``, ``in_index``
+   * - South
+     - engine
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_index``,
+       ``out_weight``, ``out_carrier``
+   * - West
+     - whole edge
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``test_mode``, ``scan_en``, ``scan_in``
+   * - East
+     - whole edge
+     - ``ring_out_valid``, ``ring_out_data``, ``scan_out``
+
+``clk`` and ``rst_n`` fall within 3% of the die width of the middle of the
+north edge. Signals route on met1 to met4 only, and met5 carries only ``VDD``
+and ``VSS``.
+
+Power grid
+----------
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - met1
+     - rails along the rows
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - vertical straps over the standard-cell areas
+     - 1.60 um
+     - 27.14 um
+   * - met5
+     - horizontal straps over the whole strip, 7 a net
+     - 8.00 um
+     - 156.20 um
+
+The macros' own met4 supply pins (``vccd1`` and ``vssd1``) join the met5
+straps that cross them through a macro grid, and every cell's supply pins are
+joined to ``VDD`` and ``VSS`` by global connection. The block is fed only
+where its met5 straps meet the west and east die edges. The sign-off's
+drop analysis uses exactly those feed points.
+
+The static drop must stay within 3% of the supply at ss (48 mV at 1.60 V),
+with every SRAM at 6 mW. Of that, 30 mV is given to met5 and the rest to
+met4, the vias and the rails. Each half of the strip carries its four SRAMs
+(3.75 mA each, 1.3 to 2.1 mm from the feed, about 25 mA mm) and half the
+engine (about 12.5 mA at 2.7 mm for an engine of 40 mW, about 34 mA mm).
+With met5 at 0.0285 ohm per square, the met5 width for each net is
+
+.. code-block:: text
+
+   W = 0.0285 ohm x 59 mA mm / 30 mV = 56 um
+
+which seven straps of 8 um provide. The engine's share is an estimate until
+the first power figure of the placed design replaces it, and the strip is now
+2.83 mm from feed to middle, so you must repeat this derivation with that
+figure.
+
+Clock plan
+----------
+
+``clk`` enters at the middle of the north edge and drops to the strip's
+centre line. From there a buffered spine runs west and east, with taps at the
+engine and at the channel of each macro group. The spine is built by hand
+from clkbuf_16 segments of 800 to 1,200 um (about 0.4 ns/mm at ss), because
+the tree builder's usual spacing of 250 to 500 um costs 0.65 to 1.1 ns/mm and
+would lose the insertion-delay limit. Below the taps the tree builder makes
+the local trees. A macro's clock pin and its capture registers hang on the
+same tap. The ``clk`` side of every crossing sits in the engine, so that no
+``clk`` register lies at the strip's ends.
+
+.. list-table:: Insertion delay of ``clk`` at ss
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - Spine, to the farthest tap
+     - 1.5 ns
+   * - Local tree below a tap
+     - 1.6 ns
+   * - Clock gate
+     - 0.35 ns
+   * - Total, limit 3.5 ns
+     - 3.45 ns
+
+``ring_clk`` serves only the ring node at the west end and its tree stays
+local there.
+
+Scan chains
+-----------
+
+Every flip-flop becomes a scan flip-flop before global placement. The flow
+then stitches eight chains by location: chains 0 to 6 on ``clk``, in bands of
+equal count from south to north, each walked from west to east, and chain 7
+on ``ring_clk``. The ``clk`` chains differ in length by at most one register,
+and no chain ends on the first stage of a synchroniser. OpenROAD cannot stitch
+by location before global placement, so the chains are connected right after
+it, ahead of legalization.
+
+Timing budget
+-------------
+
+The budget of a register-to-register stage at ss, 1.60 V, 100 C is given
+below. The SRAM timing rests on a typical-only Liberty view with a 10% derate,
+so every figure that depends on it is an estimate at the slow corner.
+
+.. list-table:: Stage budget at ss
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - Period of ``clk``
+     - 12.304 ns
+   * - Setup uncertainty
+     - -0.37 ns
+   * - Clock variation between taps
+     - -0.3 ns
+   * - Skew between gated and free branches
+     - -0.3 ns
+   * - Scan flip-flop clock-to-output and setup, loaded
+     - -1.2 ns
+   * - Logic and wires, after the 5% late derate
+     - 9.7 ns
+
+Clock-gate enables get about 8.9 ns, because the gate's setup is 0.43 ns and
+the gate sits about 0.9 ns up the tree. A full adder costs about 1.2 ns at ss.
+
+.. list-table:: Port and macro budgets
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - North inputs (``in_*``) and ``in_ready``
+     - 5.5 ns outside
+   * - South outputs (``out_*``) and ``out_ready``
+     - 4.9 ns outside
+   * - Ring ports
+     - 22 ns outside, of the 50 ns period
+   * - Test ports
+     - 40% of the period of their clock
+   * - SRAM read data to capture register
+     - about 4.7 ns (half a cycle less the macro's 0.5 ns, the uncertainty
+       and the capture setup)
+   * - SRAM address and controls
+     - a full cycle
+   * - Crossings between ``clk`` and ``ring_clk``, and the reset pins
+     - at most 12.3 ns, hold not checked
+
+Port delays count from the mean clock arrival at the registers. The SRAM
+address and mask pins allow 0.04 ns of transition in Liberty, which no cell
+meets at ss. The flow reads a copy of the view without that limit, and the
+constraints hold every pin to 0.75 ns instead.
+
+Placement must come within 5% of the period (worst slack no worse than
+-0.6 ns at ss in ``func``, with scan, clock gates, derates and uncertainty in)
+before routing starts.

@@ -1,0 +1,147 @@
+# Synthesis and placement stages
+
+FLOW_BUILD ?= build/ccic
+IHP_BUILD ?= build/ccic_ihp
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+OPENROAD := openroad -no_init -no_splash -exit -threads 8
+NUM_CORES ?= 8
+
+RTL_FILES := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv rtl/sky130/*.sv)))
+IHP_RTL_FILES := $(sort $(wildcard rtl/*.sv rtl/ihp/*.sv))
+
+.PHONY: synth ihp-synth floorplan pdn place repair images ci-place check-floorplan kit-views
+FORCE:
+
+# Rewrite a stamp only when the content of its inputs or the settings it is
+# given change, so that a stage reruns only when something it reads differs
+define content_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) >$@.new
+	@echo "settings: $(1)" >>$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Run a stage, keep its log and show its own lines
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"
+	@$(STAGE_ENV) $(OPENROAD) flow/$(1).tcl >$(FLOW_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  grep -E '^$(1):|ERROR|^Error' $(FLOW_BUILD)/logs/$(1).log; exit $$status
+endef
+
+# Run-time kit views
+CCIC_KIT ?= $(abspath $(FLOW_BUILD)/kit)
+KIT_VIEWS = $(CCIC_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CCIC_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+kit-views: $(KIT_VIEWS)
+$(KIT_VIEWS) &: flow/kit_views.sh
+	sh flow/kit_views.sh $(CCIC_KIT)
+
+# Synthesis, sky130
+synth: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/sums/synth.sum: $(RTL_FILES) flow/sky130/config.mk constraints/sky130/func.sdc flow/kit_views.sh FORCE
+	$(content_sum)
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/sums/synth.sum $(KIT_VIEWS)
+	rm -rf $(FLOW_BUILD)/orfs
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "synth: running, log in $(FLOW_BUILD)/logs/synth.log"
+	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sky130/config.mk CCIC_KIT=$(CCIC_KIT) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs synth \
+	  >$(FLOW_BUILD)/logs/synth.log 2>&1 || (tail -n 20 $(FLOW_BUILD)/logs/synth.log; exit 1)
+	cp $(FLOW_BUILD)/orfs/results/sky130hd/ccic/base/1_2_yosys.v $@
+	sh flow/cell_count.sh $@ $(FLOW_BUILD)/orfs/reports/sky130hd/ccic/base/synth_stat.txt | tee $(FLOW_BUILD)/synth_cells.txt
+
+# Synthesis, IHP reference
+ihp-synth: $(IHP_BUILD)/synth.v
+$(IHP_BUILD)/sums/synth.sum: $(IHP_RTL_FILES) flow/ihp/config.mk constraints/ihp/func.sdc FORCE
+	$(content_sum)
+$(IHP_BUILD)/synth.v: $(IHP_BUILD)/sums/synth.sum
+	rm -rf $(IHP_BUILD)/orfs
+	@mkdir -p $(IHP_BUILD)/logs
+	@echo "ihp-synth: running, log in $(IHP_BUILD)/logs/synth.log"
+	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ihp/config.mk NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(IHP_BUILD)/orfs synth \
+	  >$(IHP_BUILD)/logs/synth.log 2>&1 || (tail -n 20 $(IHP_BUILD)/logs/synth.log; exit 1)
+	cp $(IHP_BUILD)/orfs/results/ihp-sg13g2/ccic_ihp/base/1_2_yosys.v $@
+	sh flow/cell_count.sh $@ $(IHP_BUILD)/orfs/reports/ihp-sg13g2/ccic_ihp/base/synth_stat.txt | tee $(IHP_BUILD)/synth_cells.txt
+
+# Floorplan, power grid, placement and repair settings, handed to the stages
+# only, so that nothing else the top Makefile runs sees them
+CORE_UTILIZATION ?= 46
+CORE_WIDTH ?=
+DIE_MARGIN ?= 12
+MACRO_COLUMN_GAP ?= 60
+MACRO_CHANNEL ?= 260
+MACRO_HALO ?= 5
+END_WIDTH ?= 150
+CHANNEL_MOUTH ?= 30
+SIGNAL_LAYERS ?= met1-met4
+MET5_STRAPS ?= 7
+MET5_STRAP_WIDTH ?= 8.0
+SCAN_CHAINS ?= 8
+PLACE_DENSITY ?= 0.60
+CELL_PAD ?= 1
+SETUP_MARGIN ?= 0.0
+STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) CCIC_KIT=$(CCIC_KIT) CORE_UTILIZATION=$(CORE_UTILIZATION) \
+  CORE_WIDTH=$(CORE_WIDTH) DIE_MARGIN=$(DIE_MARGIN) MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) \
+  MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_HALO=$(MACRO_HALO) END_WIDTH=$(END_WIDTH) \
+  CHANNEL_MOUTH=$(CHANNEL_MOUTH) SIGNAL_LAYERS=$(SIGNAL_LAYERS) MET5_STRAPS=$(MET5_STRAPS) \
+  MET5_STRAP_WIDTH=$(MET5_STRAP_WIDTH) SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY) \
+  CELL_PAD=$(CELL_PAD) SETUP_MARGIN=$(SETUP_MARGIN)
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_WIDTH) $(DIE_MARGIN) $(MACRO_COLUMN_GAP) $(MACRO_CHANNEL) $(MACRO_HALO) $(END_WIDTH) $(CHANNEL_MOUTH)
+PDN_SETTINGS = $(MET5_STRAPS) $(MET5_STRAP_WIDTH)
+PLACE_SETTINGS = $(SIGNAL_LAYERS) $(SCAN_CHAINS) $(PLACE_DENSITY) $(CELL_PAD)
+REPAIR_SETTINGS = $(SIGNAL_LAYERS) $(SETUP_MARGIN)
+
+# Floorplan
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/sums/floorplan.sum: $(FLOW_BUILD)/synth.v $(KIT_VIEWS) flow/floorplan.tcl flow/setup.tcl flow/pin_order.cfg FORCE
+	$(call content_sum,$(FLOORPLAN_SETTINGS))
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/sums/floorplan.sum
+	$(call run_stage,floorplan)
+
+# Power grid
+pdn: $(FLOW_BUILD)/2_pdn.odb
+$(FLOW_BUILD)/sums/pdn.sum: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl flow/setup.tcl FORCE
+	$(call content_sum,$(PDN_SETTINGS))
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/sums/pdn.sum
+	$(call run_stage,pdn)
+
+# Placement, scan and repair
+place: $(FLOW_BUILD)/4_repair.odb
+$(FLOW_BUILD)/sums/place.sum: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(PLACE_SETTINGS))
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/sums/place.sum
+	$(call run_stage,place)
+
+repair: $(FLOW_BUILD)/4_repair.odb
+$(FLOW_BUILD)/sums/repair.sum: $(FLOW_BUILD)/3_place.odb flow/repair.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(REPAIR_SETTINGS))
+$(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/sums/repair.sum
+	$(call run_stage,repair)
+
+# Pictures of the floorplan and the placement
+images: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placement.png
+IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CCIC_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
+	echo "read_db $<; write_def $@" | $(OPENROAD) >/dev/null
+$(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/2_pdn.def flow/images.py
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/images.py
+$(FLOW_BUILD)/placement.png: $(FLOW_BUILD)/4_repair.def flow/images.py
+	IMAGE_KIND=placement IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/images.py
+
+# CI: through global placement, then the checks that stop a bad floorplan
+# early. A name in either SDC that matches nothing fails the run too.
+ci-place: $(FLOW_BUILD)/3_place.odb
+	@for mode in func shift; do \
+	  CI_MODE=$$mode $(STAGE_ENV) $(OPENROAD) flow/ci_checks.tcl >$(FLOW_BUILD)/logs/ci_checks_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^ci_checks:|ERROR|^Error' $(FLOW_BUILD)/logs/ci_checks_$$mode.log; \
+	  if grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(FLOW_BUILD)/logs/ci_checks_$$mode.log; then \
+	    echo "ci_checks: FAIL $$mode: a constraint matches nothing"; status=1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Floorplan and scan targets, on the placed design as it stands. It builds
+# nothing, so that a setting given on the command line is checked, not used.
+CHECK_DB ?= $(FLOW_BUILD)/3_place.odb
+check-floorplan:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@CHECK_DB=$(CHECK_DB) $(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl >$(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status

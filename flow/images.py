@@ -1,0 +1,64 @@
+# Picture of a stage, from its DEF
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+def_path = os.environ["IMAGE_DEF"]
+png_path = os.environ["IMAGE_PNG"]
+lefs = os.environ["IMAGE_LEFS"].split()
+placement = os.environ.get("IMAGE_KIND", "floorplan") == "placement"
+
+# Read the DEF with the technology, cell and SRAM LEFs
+options = db.LoadLayoutOptions()
+config = db.LEFDEFReaderConfiguration()
+config.lef_files = lefs
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
+config.produce_placement_blockages = True
+config.placement_blockage_layer = "PLACEMENT_BLK"
+options.lefdef_config = config
+
+view = lay.LayoutView(True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(def_path, options, True)
+layout = view.cellview(index).layout()
+top = layout.top_cell()
+print(f"images: {top.name}, {top.bbox().width() * layout.dbu:.0f} x {top.bbox().height() * layout.dbu:.0f} um")
+
+# Leave the tap cells out of a placement picture, so that density shows
+if placement:
+    taps = [cell.cell_index() for cell in layout.each_cell() if "tapvpwrvgnd" in cell.name]
+    for instance in list(top.each_inst()):
+        if instance.cell_index in taps:
+            instance.delete()
+    outline = layout.find_layer("OUTLINE")
+    if outline is not None:
+        top.shapes(outline).clear()
+view.max_hier()
+view.set_config("cell-box-visible", "false")
+
+# Macros and cells as outlines, blockages, pins and the upper metals
+if placement:
+    shown = {"OUTLINE": ("#3050b0", 0), "met5": ("#c03030", 1)}
+else:
+    shown = {"OUTLINE": ("#3050b0", 1), "PLACEMENT_BLK": ("#e0a000", 9), "met2": ("#202020", 0),
+             "met3": ("#202020", 0), "met4": ("#30a030", 1), "met5": ("#c03030", 5)}
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    base = info.name.split(".")[0]
+    if base not in shown or (info.name.endswith(("LABEL", "BLK")) and base != "PLACEMENT_BLK"):
+        continue
+    colour, pattern = shown[base]
+    props = lay.LayerPropertiesNode()
+    props.source_layer_index = layer_index
+    props.source_cellview = index
+    props.fill_color = int(colour[1:], 16)
+    props.frame_color = int(colour[1:], 16)
+    props.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), props)
+view.zoom_fit()
+view.save_image(png_path, 3000, 800)
+print(f"images: {png_path}")

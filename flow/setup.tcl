@@ -1,0 +1,51 @@
+# Kit views, corners and settings
+
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set build [setting FLOW_BUILD build/ccic]
+set kit [setting CCIC_KIT build/ccic/kit]
+set signal_layers [setting SIGNAL_LAYERS met1-met4]
+
+# Physical views, for a stage that starts from the netlist
+proc read_physical_views {} {
+  global platform kit sram
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $kit/$sram.lef
+}
+
+# Timing views at the slow and fast corners. The SRAM has a typical view only,
+# which serves both; the SDC derates it.
+proc read_timing_views {} {
+  global cell_libs kit sram
+  define_corners slow fast
+  read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty -corner slow $kit/${sram}_TT_1p8V_25C.lib
+  read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  read_liberty -corner fast $kit/${sram}_TT_1p8V_25C.lib
+}
+
+# Constraints as the flow uses them. scan_en stays free, so that the shift
+# paths are repaired for hold too.
+proc read_constraints {} {
+  global platform signal_layers
+  set ::flow_scan_free 1
+  read_sdc [setting SDC_FILE constraints/sky130/func.sdc]
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock met3-met4
+}
+
+proc stage_done {name} {
+  puts "$name: done in [expr {([clock milliseconds] - $::stage_start) / 1000}] s"
+}
+set ::stage_start [clock milliseconds]
