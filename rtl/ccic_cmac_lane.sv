@@ -134,7 +134,6 @@ module ccic_cmac_lane #(
   logic [ROWS*WIDTH-1:0] imag_rows;
   logic [4*WIDTH-1:0]    real_reduced;
   logic [4*WIDTH-1:0]    imag_reduced;
-  logic [9:0]            exponent_sum;
 
   always_comb begin
     logic [ROWS*WIDTH-1:0] level;
@@ -164,8 +163,6 @@ module ccic_cmac_lane #(
       count = compressed(count);
     end
     imag_reduced = level[4*WIDTH-1:0];
-
-    exponent_sum = {{2{in_a[39]}}, in_a[39:32]} + {{2{in_b[39]}}, in_b[39:32]};
   end
 
   logic                stage1_valid;
@@ -173,7 +170,7 @@ module ccic_cmac_lane #(
   logic                stage1_real;
   logic [4*WIDTH-1:0]  stage1_real_rows;
   logic [4*WIDTH-1:0]  stage1_imag_rows;
-  logic [9:0]          stage1_exponent;
+  logic [15:0]         stage1_exponents;
   logic                stage1_clock;
 
   ccic_clock_gate stage1_gate (
@@ -195,10 +192,10 @@ module ccic_cmac_lane #(
     stage1_real <= in_real;
     stage1_real_rows <= real_reduced;
     stage1_imag_rows <= imag_reduced;
-    stage1_exponent <= exponent_sum;
+    stage1_exponents <= {in_b[39:32], in_a[39:32]};
   end
 
-  // Stage 2: last tree levels, carry-propagate add, leading-sign count
+  // Stage 2: last tree levels, carry-propagate add, leading-sign count, exponent sum
 
   logic signed [32:0] real_sum;
   logic signed [32:0] imag_sum;
@@ -255,7 +252,8 @@ module ccic_cmac_lane #(
     stage2_imag <= imag_sum;
     stage2_shift <= left_shift;
     stage2_zero <= sum_zero;
-    stage2_exponent <= stage1_exponent + 10'd17;
+    stage2_exponent <= {{2{stage1_exponents[15]}}, stage1_exponents[15:8]}
+                     + {{2{stage1_exponents[7]}}, stage1_exponents[7:0]} + 10'd17;
   end
 
   // Stage 3: normalising shift and exponent

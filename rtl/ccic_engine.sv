@@ -45,6 +45,7 @@ module ccic_engine
   // Control
 
   logic [4:0]  row;
+  logic [4:0]  next_row;
   logic [1:0]  phase_live;
   logic [1:0]  phase_issuing;
   logic [3:0]  phase_slot;
@@ -70,6 +71,7 @@ module ccic_engine
     .load_slot(load_slot),
     .clamp_count(clamp_count),
     .row(row),
+    .next_row(next_row),
     .phase_live(phase_live),
     .phase_issuing(phase_issuing),
     .phase_slot(phase_slot),
@@ -91,12 +93,33 @@ module ccic_engine
   logic [7:0]   diagonal_slot;
   logic [63:0]  diagonal_data;
   logic [511:0] view_data;
-  logic [3:0]   view_slot;
+  logic [31:0]  view_slot;
 
-  // a carrier reads its register from the issue cycle on
-  always_comb
-    for (int phase = 0; phase < 2; phase++)
-      view_slot[2 * phase +: 2] = phase_issuing[phase] ? issue_slot : phase_slot[2 * phase +: 2];
+  logic [15:0]  view_direct;
+
+  // A carrier reads its register from the issue cycle on. In rows 0 and 14 a phase's view serves only a
+  // carrier that issues in that row, so the view follows issue_slot there whether or not an issue comes,
+  // which keeps issue_valid off the state read. The row flags are registered in eight copies per phase.
+  for (genvar copy = 0; copy < 8; copy++) begin : view_rows
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        {view_direct[8 + copy], view_direct[copy]} <= 2'b01;
+      else
+        {view_direct[8 + copy], view_direct[copy]} <= {next_row == 5'(TABLE_SLOT), next_row == '0};
+  end
+
+  // hold each phase's slot in eight copies as well
+  for (genvar copy = 0; copy < 8; copy++) begin : view_slots
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        {view_slot[16 + 2 * copy +: 2], view_slot[2 * copy +: 2]} <= '0;
+      else
+        for (int phase = 0; phase < 2; phase++)
+          if (phase_issuing[phase])
+            view_slot[16 * phase + 2 * copy +: 2] <= issue_slot;
+  end
 
   ccic_state_regs #(
     .VIEWS(2)
@@ -113,6 +136,8 @@ module ccic_engine
     .diagonal_slot(diagonal_slot),
     .diagonal_data(diagonal_data),
     .view_slot(view_slot),
+    .direct_slot(issue_slot),
+    .view_direct(view_direct),
     .view_data(view_data),
     .store_slot(store_slot),
     .store_data(store_data)
@@ -253,6 +278,57 @@ module ccic_engine
     source_bus[40 * SOURCE_INV_LAMBDA +: 40] = {8'hF2, 16'h0000, cfg_inv_lambda};
   end
 
+  // Slot table, decoded one row ahead
+
+  // One-hot source picks of an operand port, from its select code
+  function automatic logic [PORT_SOURCES-1:0] one_hot(input logic [SELECT_BITS-1:0] select, input int count);
+    one_hot = '0;
+    for (int n = 0; n < PORT_SOURCES; n++)
+      if (n < count && int'(select) == n)
+        one_hot[n] = 1'b1;
+  endfunction
+
+  // Table entry of a lane: picks of both ports, then valid, phase, conj, real, kind and destination
+  localparam int LANE_ENTRY = 2 * PORT_SOURCES + 13;
+
+  function automatic logic [LANE_ENTRY-1:0] lane_entry(input logic [4:0] at_row, input int lane);
+    int entry;
+    entry = TABLE_LANES * int'(at_row) + lane;
+    for (int side = 0; side < 2; side++)
+      lane_entry[PORT_SOURCES * side +: PORT_SOURCES] =
+        one_hot(LANE_SELECT[(2 * entry + side) * SELECT_BITS +: SELECT_BITS],
+                int'(LANE_SOURCE_COUNT[8 * (2 * lane + side) +: 8]));
+    lane_entry[2 * PORT_SOURCES +: 13] = {LANE_VALID[entry], LANE_PHASE[entry], LANE_CONJ[entry], LANE_REAL[entry],
+                                          LANE_KIND[3 * entry +: 3], LANE_DEST[6 * entry +: 6]};
+  endfunction
+
+  // Table entry of a block-sum unit: picks of every term, then valid, phase and destination
+  localparam int BSUM_ENTRY = BSUM_TERMS * PORT_SOURCES + 8;
+
+  function automatic logic [BSUM_ENTRY-1:0] bsum_entry(input logic [4:0] at_row, input int unit);
+    int entry;
+    entry = BSUM_UNITS * int'(at_row) + unit;
+    for (int term = 0; term < BSUM_TERMS; term++)
+      bsum_entry[PORT_SOURCES * term +: PORT_SOURCES] =
+        one_hot(BSUM_SELECT[(BSUM_TERMS * entry + term) * SELECT_BITS +: SELECT_BITS],
+                int'(BSUM_SOURCE_COUNT[8 * (BSUM_TERMS * unit + term) +: 8]));
+    bsum_entry[BSUM_TERMS * PORT_SOURCES +: 8] = {BSUM_VALID[entry], BSUM_PHASE[entry], BSUM_DEST[6 * entry +: 6]};
+  endfunction
+
+  // Table entry of the reciprocal unit: picks, then valid, phase and the two destinations
+  localparam int RECIP_ENTRY = PORT_SOURCES + 16;
+
+  function automatic logic [RECIP_ENTRY-1:0] recip_entry(input logic [4:0] at_row);
+    recip_entry = {RECIP_VALID[at_row], RECIP_PHASE[at_row], RECIP_WRITE[at_row], RECIP_DEST[6 * at_row +: 6],
+                   SCALE_VALID[at_row], SCALE_DEST[6 * at_row +: 6],
+                   one_hot(RECIP_SELECT[SELECT_BITS * at_row +: SELECT_BITS], RECIP_SOURCE_COUNT)};
+  endfunction
+
+  // Every operand port holds its picks in COPIES registers, each driving 40 / COPIES bits.
+  // The keep attribute stops synthesis from merging the copies back into one.
+  localparam int COPIES = 4;
+  localparam int COPY_BITS = 40 / COPIES;
+
   // Lanes
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
@@ -261,25 +337,43 @@ module ccic_engine
     logic                real_only;
     logic [79:0]         operand;
     logic [LANE_TAG-1:0] tag;
+    logic [12:0]         control;
 
-    always_comb begin
-      logic phase;
-      logic [SELECT_BITS-1:0] select;
-      int entry;
-      entry = TABLE_LANES * int'(row) + lane;
-      phase = LANE_PHASE[entry];
-      valid = LANE_VALID[entry] && phase_live[phase];
-      conj = LANE_CONJ[entry];
-      real_only = LANE_REAL[entry];
-      for (int side = 0; side < 2; side++) begin
-        select = LANE_SELECT[(2 * entry + side) * SELECT_BITS +: SELECT_BITS];
-        operand[40 * side +: 40] = '0;
-        for (int n = 0; n < PORT_SOURCES; n++)
-          if (n < LANE_SOURCE_COUNT[8 * (2 * lane + side) +: 8] && int'(select) == n)
-            operand[40 * side +: 40] = operand[40 * side +: 40]
-                                     | source_bus[40 * LANE_SOURCE[8 * ((2 * lane + side) * PORT_SOURCES + n) +: 8] +: 40];
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        control <= 13'(lane_entry('0, lane) >> (2 * PORT_SOURCES));
+      else
+        control <= 13'(lane_entry(next_row, lane) >> (2 * PORT_SOURCES));
+
+    assign valid = control[12] && phase_live[control[11]];
+    assign conj = control[10];
+    assign real_only = control[9];
+    assign tag = {control[11], control[8:0]};
+
+    // select the operands with AND-OR from one-hot picks
+    for (genvar side = 0; side < 2; side++) begin : ports
+      localparam int COUNT = int'(LANE_SOURCE_COUNT[8 * (2 * lane + side) +: 8]);
+
+      for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+        logic [COUNT-1:0]     pick;
+        logic [COPY_BITS-1:0] part;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n)
+          if (!rst_n)
+            pick <= COUNT'(lane_entry('0, lane) >> (PORT_SOURCES * side));
+          else
+            pick <= COUNT'(lane_entry(next_row, lane) >> (PORT_SOURCES * side));
+
+        always_comb begin
+          part = '0;
+          for (int n = 0; n < COUNT; n++)
+            part = part | ({COPY_BITS{pick[n]}}
+              & source_bus[40 * LANE_SOURCE[8 * ((2 * lane + side) * PORT_SOURCES + n) +: 8] + COPY_BITS * copy +: COPY_BITS]);
+        end
+
+        assign operand[40 * side + COPY_BITS * copy +: COPY_BITS] = part;
       end
-      tag = {phase, LANE_KIND[3 * entry +: 3], LANE_DEST[6 * entry +: 6]};
     end
 
     ccic_cmac_lane #(
@@ -307,23 +401,42 @@ module ccic_engine
     logic                valid;
     logic [40*TERMS-1:0] terms;
     logic [BSUM_TAG-1:0] tag;
+    logic [7:0]          control;
 
-    always_comb begin
-      logic phase;
-      logic [SELECT_BITS-1:0] select;
-      int entry;
-      entry = BSUM_UNITS * int'(row) + unit;
-      phase = BSUM_PHASE[entry];
-      valid = BSUM_VALID[entry] && phase_live[phase];
-      for (int term = 0; term < TERMS; term++) begin
-        select = BSUM_SELECT[(BSUM_TERMS * entry + term) * SELECT_BITS +: SELECT_BITS];
-        terms[40 * term +: 40] = '0;
-        for (int n = 0; n < PORT_SOURCES; n++)
-          if (n < BSUM_SOURCE_COUNT[8 * (BSUM_TERMS * unit + term) +: 8] && int'(select) == n)
-            terms[40 * term +: 40] = terms[40 * term +: 40]
-              | source_bus[40 * BSUM_SOURCE[8 * ((BSUM_TERMS * unit + term) * PORT_SOURCES + n) +: 8] +: 40];
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        control <= 8'(bsum_entry('0, unit) >> (BSUM_TERMS * PORT_SOURCES));
+      else
+        control <= 8'(bsum_entry(next_row, unit) >> (BSUM_TERMS * PORT_SOURCES));
+
+    assign valid = control[7] && phase_live[control[6]];
+    assign tag = control[6:0];
+
+    // select the terms with AND-OR from one-hot picks
+    for (genvar term = 0; term < TERMS; term++) begin : ports
+      localparam int COUNT = int'(BSUM_SOURCE_COUNT[8 * (BSUM_TERMS * unit + term) +: 8]);
+
+      for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+        logic [COUNT-1:0]     pick;
+        logic [COPY_BITS-1:0] part;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n)
+          if (!rst_n)
+            pick <= COUNT'(bsum_entry('0, unit) >> (PORT_SOURCES * term));
+          else
+            pick <= COUNT'(bsum_entry(next_row, unit) >> (PORT_SOURCES * term));
+
+        always_comb begin
+          part = '0;
+          for (int n = 0; n < COUNT; n++)
+            part = part | ({COPY_BITS{pick[n]}}
+              & source_bus[40 * BSUM_SOURCE[8 * ((BSUM_TERMS * unit + term) * PORT_SOURCES + n) +: 8]
+                           + COPY_BITS * copy +: COPY_BITS]);
+        end
+
+        assign terms[40 * term + COPY_BITS * copy +: COPY_BITS] = part;
       end
-      tag = {phase, BSUM_DEST[6 * entry +: 6]};
     end
 
     ccic_block_sum #(
@@ -347,18 +460,36 @@ module ccic_engine
   logic                 recip_valid;
   logic [39:0]          recip_operand;
   logic [RECIP_TAG-1:0] recip_tag;
+  logic [15:0]          recip_control;
 
-  always_comb begin
-    logic phase;
-    logic [SELECT_BITS-1:0] select;
-    phase = RECIP_PHASE[row];
-    select = RECIP_SELECT[SELECT_BITS * row +: SELECT_BITS];
-    recip_valid = RECIP_VALID[row] && phase_live[phase];
-    recip_operand = '0;
-    for (int n = 0; n < PORT_SOURCES; n++)
-      if (n < RECIP_SOURCE_COUNT && int'(select) == n)
-        recip_operand = recip_operand | source_bus[40 * RECIP_SOURCE[8 * n +: 8] +: 40];
-    recip_tag = {phase, RECIP_WRITE[row], RECIP_DEST[6 * row +: 6], SCALE_VALID[row], SCALE_DEST[6 * row +: 6]};
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      recip_control <= 16'(recip_entry('0) >> PORT_SOURCES);
+    else
+      recip_control <= 16'(recip_entry(next_row) >> PORT_SOURCES);
+
+  assign recip_valid = recip_control[15] && phase_live[recip_control[14]];
+  assign recip_tag = recip_control[14:0];
+
+  // select the operand with AND-OR from one-hot picks
+  for (genvar copy = 0; copy < COPIES; copy++) begin : recip_port
+    logic [RECIP_SOURCE_COUNT-1:0] pick;
+    logic [COPY_BITS-1:0]          part;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        pick <= RECIP_SOURCE_COUNT'(recip_entry('0));
+      else
+        pick <= RECIP_SOURCE_COUNT'(recip_entry(next_row));
+
+    always_comb begin
+      part = '0;
+      for (int n = 0; n < RECIP_SOURCE_COUNT; n++)
+        part = part | ({COPY_BITS{pick[n]}} & source_bus[40 * RECIP_SOURCE[8 * n +: 8] + COPY_BITS * copy +: COPY_BITS]);
+    end
+
+    assign recip_operand[COPY_BITS * copy +: COPY_BITS] = part;
   end
 
   ccic_recip #(

@@ -16,6 +16,7 @@ module ccic_engine_ctrl
   input  logic [1:0]  load_slot,
   input  logic [5:0]  clamp_count,
   output logic [4:0]  row,
+  output logic [4:0]  next_row,
   output logic [1:0]  phase_live,
   output logic [1:0]  phase_issuing,
   output logic [3:0]  phase_slot,
@@ -39,25 +40,28 @@ module ccic_engine_ctrl
   assign idle = since_issue >= 6'(IDLE_AFTER);
   assign issue_phase = (row == 5'(TABLE_SLOT));
 
+  // the grid restarts at an issue into an idle engine
+  always_comb begin
+    if (issue_valid && idle)
+      next_row = 5'd1;
+    else if (!issue_valid && (idle || since_issue + 6'd1 >= 6'(IDLE_AFTER)))
+      next_row = '0;
+    else if (row == 5'(TABLE_ROWS - 1))
+      next_row = '0;
+    else
+      next_row = row + 5'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
       since_issue <= 6'(IDLE_AFTER);
     end else begin
+      row <= next_row;
       if (issue_valid)
         since_issue <= 6'd1;
       else if (!idle)
         since_issue <= since_issue + 6'd1;
-
-      // the grid restarts at an issue into an idle engine
-      if (issue_valid && idle)
-        row <= 5'd1;
-      else if (!issue_valid && (idle || since_issue + 6'd1 >= 6'(IDLE_AFTER)))
-        row <= '0;
-      else if (row == 5'(TABLE_ROWS - 1))
-        row <= '0;
-      else
-        row <= row + 5'd1;
     end
   end
 

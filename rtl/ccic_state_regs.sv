@@ -14,7 +14,9 @@ module ccic_state_regs #(
   input  logic [3:0]         diagonal_valid,
   input  logic [7:0]         diagonal_slot,
   input  logic [63:0]        diagonal_data,
-  input  logic [2*VIEWS-1:0] view_slot,
+  input  logic [16*VIEWS-1:0] view_slot,
+  input  logic [1:0]         direct_slot,
+  input  logic [8*VIEWS-1:0] view_direct,
   output logic [256*VIEWS-1:0] view_data,
   input  logic [1:0]         store_slot,
   output logic [255:0]       store_data
@@ -61,9 +63,18 @@ module ccic_state_regs #(
     end
   end
 
-  // read ports
+  // Read ports. Each 32 bits of a view take the word of direct_slot while their bit of view_direct is set,
+  // and the word of their own copy of view_slot otherwise, so that a late direct_slot passes one 4:1 and
+  // one 2:1 selection only and no select drives more than 32 bits.
+  logic [255:0] direct_word;
+
+  assign direct_word = words[256 * direct_slot +: 256];
+
   for (genvar view = 0; view < VIEWS; view++) begin : read
-    assign view_data[256 * view +: 256] = words[256 * view_slot[2 * view +: 2] +: 256];
+    for (genvar part = 0; part < 8; part++) begin : parts
+      assign view_data[256 * view + 32 * part +: 32] = view_direct[8 * view + part]
+        ? direct_word[32 * part +: 32] : words[256 * view_slot[16 * view + 2 * part +: 2] + 32 * part +: 32];
+    end
   end
 
   assign store_data = words[256 * store_slot +: 256];
