@@ -117,3 +117,82 @@ the same lambda on the same stimulus. The figure of merit is the output
 error power relative to the transmitted symbols, in dB, over the second half
 of a run; the fixed-point canceller must come within 0.5 dB of the
 floating-point one with an interferer 0, 20, 30 and 40 dB above the noise.
+
+Units and their pages
+---------------------
+
+The specification continues on these pages, each for one part of the
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Contents
+   * - Interface
+     - Ports, bit order, ring frames, registers, configuration, resets and
+       the outcome where requests meet
+   * - Engine
+     - Lanes, block-sum and reciprocal units, the 28-cycle slot table with
+       both carriers in flight, the loop margin and the state registers
+   * - Sequencer
+     - State-register pool, prediction and demand fetch, write-back, the
+       symbol boundary, initialisation, configuration and reset timing
+   * - Sequencer protocol
+     - The two Murphi models, what they check and what they found
+   * - Floorplan and clocking
+     - Outline, macros, pins, power grid, clock plan and timing budget
+   * - Accuracy
+     - The canceller against a floating-point MVDR, and the numeric limits
+   * - Design review
+     - Faults found in the plan, their fixes and the tests that cover them
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input stage
+     - ``ccic_input``
+     - Registers the stream, holds two carriers, computes each group and
+       the index error
+   * - Sequencer
+     - ``ccic_sequencer``
+     - Initialises the 469 words, keeps the pool of four state registers
+       filled, writes back finished groups, issues a carrier every 14 cycles
+   * - State bank
+     - ``ccic_state_bank``, ``ccic_state_ram``
+     - Capture, transport and write registers around the kit's RAM wrapper
+       (512 words of 256 bits, read latency 2 at the wrapper, 3 at the
+       engine)
+   * - Update engine
+     - ``ccic_engine``, ``ccic_engine_ctrl``, ``ccic_cmac_lane``,
+       ``ccic_block_sum``, ``ccic_recip``, ``ccic_state_regs``
+     - The arithmetic above on four complex-multiply lanes
+   * - Combiner
+     - ``ccic_combiner``
+     - Threshold, rounding and saturation of y, the weight code
+   * - Output stage
+     - ``ccic_output``
+     - FIFO of four carriers, with credit to the sequencer
+   * - Configuration
+     - ``ccic_core_config``
+     - The core's copy of the committed set and 1/lambda
+   * - Ring node
+     - ``ccic_ring_node``
+     - Ring framing and registers on ``ring_clk``
+   * - Crossings
+     - ``ccic_config_cdc``, ``ccic_status_cdc``, ``ccic_sync``,
+       ``ccic_reset_sync``
+     - Handshakes of the configuration and status, reset synchronisers
+   * - Kit wrappers
+     - ``ccic_state_ram``, ``ccic_clock_gate``
+     - One file for each kit, under ``rtl/sky130`` and ``rtl/ihp``
+
+``LANES`` in ``ccic_pkg`` is 4. The slot-table generator shows that five
+lanes cannot close the loop: the update chain takes 26 cycles and a five-lane
+loop has 24.

@@ -331,6 +331,13 @@ def race():
     return case
 
 
+def midsymbol():
+    # Restart in mid-symbol with no in_first: a non-default set must act from the first carrier.
+    case = Case("midsymbol", ConfigSet(lambda_code=0x7C00, init_diag=0xA2B5, weight_min=0x8000, out_shift=9))
+    case.add_symbol(Stimulus(17, 35.0), 0, range(3001, 3101))
+    return case
+
+
 def short():
     case = Case("short")
     case.add_symbol(Stimulus(14, 35.0), 0, range(60))
@@ -354,6 +361,7 @@ CASES = {
     "limits_correlated": limits_correlated,
     "limits_tiny": limits_tiny,
     "race": race,
+    "midsymbol": midsymbol,
     "short": short,
 }
 

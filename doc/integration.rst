@@ -1,0 +1,79 @@
+Integration notes
+=================
+
+The canceller is a flat hard block for the receiver's strip between the FFT
+and channel estimator (north) and the frequency deinterleaver and demapper
+(south). This page tells you what you need to place it, connect it and bring
+it up. The ports and registers are on the interface page, and the outline,
+pins and power grid on the floorplan page.
+
+Connection
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you connect
+   * - ``clk``
+     - The 81.27 MHz core clock at the middle of the north edge. The block's
+       insertion delay target is 3.5 ns at ss, to balance with both
+       neighbours.
+   * - ``ring_clk``, ``ring_*``
+     - The register ring, entering on the west edge and leaving on the east
+       edge. The ring clock is asynchronous to ``clk``.
+   * - ``in_*``
+     - The FFT and channel estimator, on the north edge over the engine
+   * - ``out_*``
+     - The deinterleaver, on the south edge under the engine
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - The scan controller; inputs on the west edge, outputs on the east
+       edge. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``.
+   * - ``VDD``, ``VSS``
+     - The met5 straps of the block, fed at their west and east ends, where
+       they meet the neighbours' grid. Signals use met1 to met4 only.
+
+Bring-up
+--------
+
+After power-up, hold both resets for at least 8 cycles of their clocks with
+the clocks running. Program ``LAMBDA``, ``INIT_DIAG``, ``WEIGHT_MIN`` and
+``OUT_SHIFT`` over the ring and write ``COMMAND`` (bit 0) before or after
+``rst_n`` rises. The core takes the committed set, initialises the state of
+all 469 groups in about 480 cycles, and then raises ``in_ready``. Carriers
+can flow from then on, one every 14 cycles at full rate.
+
+To change the configuration while carriers flow, write the registers and
+commit. The new set takes effect at the next carrier with ``in_first``.
+Write bit 1 of ``COMMAND`` as well to start from the initial state at that
+carrier. Read ``ERRORS`` and ``CLAMPS`` to see input errors and clamped
+diagonal values.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block
+   * - ``in_*`` and ``in_ready``
+     - 5.5 ns of the 12.304 ns period
+   * - ``out_*`` and ``out_ready``
+     - 4.9 ns
+   * - ``ring_*``
+     - 22 ns of the 50 ns period
+   * - Scan ports
+     - 40% of the period of their clock (25 MHz in shift)
+
+Budgets count from the mean clock arrival at the block's registers.
+
+Hand-off views
+--------------
+
+The block abstract (LEF), the timing models (Liberty for each corner), the
+netlist, the parasitics, the SDC and the pin order are built from the routed
+database. The routed database does not exist yet, so none of these views is
+available; the pin order is in ``flow/pin_order.cfg``. The IHP reference is a
+synthesis of the same RTL with the IHP wrappers and constraints
+(``make ihp-synth``).

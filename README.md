@@ -1,0 +1,120 @@
+# Funchal-CCIC: space-time co-channel interference canceller, sky130
+
+This block cancels co-channel analog TV interference in the four-antenna
+ISDB-T (mode 3, 5,617 carriers) car receiver. For every carrier it forms the
+MVDR combination of the four antenna branches, with the inverse covariance of
+each group of twelve alternate carriers tracked by a rank-1 RLS update in
+factored form (P = U D U^H) and kept in eight 512 x 32 SRAMs. It is the
+sky130 (sky130hd) second source of a design that shipped on IHP SG13G2; the
+IHP reference is synthesized from the same RTL. The core runs at 81.27 MHz
+and takes one carrier every 14 cycles.
+
+![Placement of ccic, run place-3](doc/images/placement.png)
+
+The picture shows run place-3 (commit 6fa447b): the engine in the middle,
+the two 2 x 2 groups of SRAMs with the capture registers in the channel
+between their rows, and the met5 straps in red.
+
+## Targets and results
+
+Figures come from the runs named in the last column; `runs/index.rst` lists
+every run. The design is **not signed off**: routing, the clock tree and the
+sign-off run have not been reached.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns, placed WNS no worse than -0.6 ns | WNS -1.408 ns, TNS -1418 ns (placed, ideal clocks) | place-3, 6fa447b |
+| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | bench `workload`, d1d29dd |
+| Standard cells | about 37,000 (ceiling 74,000) | 81,953 (78,426 logic) | synth of place-3, 6fa447b |
+| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan, 6fa447b |
+| Bit-exact to the reference model | every output | every case, RTL of both kits | bench, d1d29dd |
+| Accuracy against floating-point MVDR | within 0.5 dB, 0 to 40 dB | within 0.02 dB | `model/ccic_accuracy.py`, 74c72b4 |
+| Starting utilization | 46% | 46.0% at the floorplan, 49.3% placed | place-3, 6fa447b |
+| Port budgets, uncertainty, derates | the specification's | set in the SDC; `signoff --early` passes | CI, 6fa447b |
+| Clock insertion delay | at most 3.5 ns at ss | not measured (no clock tree yet) | |
+| Hold at ff | no violation | +0.010 ns (ideal clocks) | place-3, 6fa447b |
+| Static IR drop | at most 3% a rail | not measured | |
+| IHP and sky130 netlists bit-identical | whole workload | not measured (the RTL of both kits is) | |
+| IHP reference synthesis | | 139,050 cells (69,244 logic, 69,800 buffers) | ihp-synth-1, 6fa447b |
+
+## What is closed and what is open
+
+Closed:
+
+- The specification, interface, reference model and test cases, the Murphi
+  models of the sequencer protocol and the engine pipeline (both pass).
+- The full-size RTL of every unit, and the testbench's twelve runs on the RTL
+  of both kits, bit-exact against the model.
+- Constraints by mode for both kits, synthesis for both kits, the team's
+  floorplan, power-grid and placement stages with scan chains.
+
+Open (each is in `signoff/pending` with its figure):
+
+- Placed timing misses the -0.6 ns bar (-1.408 ns in place-3). The engine's
+  control path that led it was redesigned in d1d29dd; that netlist has not
+  been placed yet in a recorded run.
+- The cell count is 2.1 times the planned 37,000 (`runs/synthesis-first.rst`).
+- Clock tree, routing, GDS, the whole sign-off run, IR drop, the scan shift
+  simulation, the four-state simulation, the gate-level comparison of the
+  IHP and sky130 netlists, and the hand-off views are not built yet.
+- The canceller trains P on carriers that contain the wanted signal, so with
+  imperfect channel estimates it loses against plain maximal-ratio combining
+  when the interference is weak (`doc/accuracy.rst`).
+- Off-diagonal values saturate at +-4 without being counted.
+
+The block is flat, so flat timing across a hierarchy has nothing to judge.
+
+## Building and testing
+
+The test command, which CI runs on a clean checkout:
+
+    make ci
+
+It checks that the committed cases match the model, runs the model's
+self-checks, runs `signoff run --only lock,design,bench,coverage,mutants`
+on `ccic` and `--only lock,design,bench` on `ccic_ihp`, takes `ccic` through
+synthesis, floorplan, power grid and global placement with the CI checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), runs `signoff run --early` on the placed `ccic` and on
+the synthesized `ccic_ihp`, and holds the placed design to the floorplan and
+scan targets (`scripts/check_floorplan.tcl`).
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth`, `make ihp-synth` | ORFS synthesis for each kit, `build/ccic/synth.v`, `build/ccic_ihp/synth.v` |
+| `make floorplan pdn place` | the team's stages, `build/ccic/1_floorplan.odb` to `4_repair.odb` |
+| `make images` | floorplan and placement pictures |
+| `make cases` | the test cases from `model/ccic_cases.py` |
+| `make engine-test` | the engine's own bit-exact unit test |
+| `make model` | the Murphi models (outside CI, about five minutes) |
+
+A stage reruns only when the content of its inputs or settings changes.
+Make `build` a link to a folder outside the checkout if you want the results
+kept across checkouts.
+
+## Tools
+
+The project needs the installed tools: `signoff` (the project's sign-off,
+version 1.6d), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+its built-in slang front end, Verilator 5, KLayout, Python 3 with NumPy, the
+sky130A and ihp-sg13g2 kits (`$PDK_ROOT`), and rumur for `make model`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL shared by both kits; `rtl/sky130/` and `rtl/ihp/` hold the RAM and clock-gate wrappers |
+| `constraints/` | SDC for `func` and `shift`, one folder for each kit |
+| `flow/` | synthesis settings for each kit, the stages, the pin order |
+| `tb/` | the top-level testbench |
+| `model/` | the bit-exact model, stimulus, case writer, slot-table generator, Murphi models |
+| `tests/` | cases written by the model, the engine and unit tests, the model's self-checks |
+| `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `designs/` | the design files that sign-off reads |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+The figures above are from the commits named in the table; this README was
+last updated at commit d1d29dd.
