@@ -350,14 +350,15 @@ lines below are the script's output.
      - The sequencer uses ``slot_busy`` alone.
      - ``invariant "a register with an update in flight stays resident"
        failed``
-     - As for ``stale_choice`` (not yet covered)
+     - As for ``stale_choice`` (``errors``)
    * - ``stale_choice`` (``pipeline.m``)
      - A registered choice is carried out without the second check.
      - ``invariant "a register with an update in flight stays resident"
        failed``
      - After a gap, a carrier of a resident group outside the window taken
-       two cycles before a slot boundary, while a window group is missing
-       (not yet covered, wants a directed case in ``errors``)
+       two cycles before a slot boundary, while a window group is missing.
+       The race case repeats carrier 23 from 30 to 50 edges after carrier
+       24 (``errors``)
 
 Without the structural invariant, every fault of ``pipeline.m`` but
 ``busy_late`` fails on ``update lost at write-back``.

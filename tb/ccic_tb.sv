@@ -15,6 +15,11 @@ module ccic_tb;
   // Initialising the 469 groups takes about 480 cycles after rst_n rises.
   localparam int INIT_MIN_CYCLES = 400;
   localparam int MAX_REPORTED = 10;
+  localparam int RACE_GAP_FIRST = 30;
+  localparam int RACE_GAP_LAST = 50;
+  localparam int PAUSE_REFERENCE = 24;
+  localparam int PAUSE_AT = 48;
+  localparam int PAUSE_FIRST = 44;
   localparam real RING_PERIOD_NS = 50.0;
   localparam real RING_PHASE_NS = 3.217;
 
@@ -224,6 +229,7 @@ module ccic_tb;
   logic [57:0] out_hold_data = '0;
   int   ready_rise_cycle = -1;
   int   first_take_after_reset = -1;
+  int   last_take_cycle = -1;
   bit   watch_restart = 1'b0;
   bit   core_starting = 1'b0;
   int   release_cycle = 0;
@@ -322,6 +328,7 @@ module ccic_tb;
       if (watch_restart && rst_n && first_take_after_reset < 0)
         first_take_after_reset = core_cycle;
       core_quiet = 1'b0;
+      last_take_cycle = core_cycle;
       src_next++;
     end
     in_taken_last = in_taken;
@@ -802,6 +809,39 @@ module ccic_tb;
     end
     if (seen < 80)
       error($sformatf("boundary case has only %0d carrier pairs around the symbol boundary", seen));
+
+    pause_sweep();
+  endtask
+
+  // Pause before carriers 24 and 48, the first of a pair that the window
+  // fetched while the pair before passed. Either carrier then meets an empty
+  // input stage and issues at the first slot boundary it can reach, so over a
+  // slot of pause lengths both show the same shortest latency. A window that
+  // moves while the input stage is empty evicts the pair of carrier 48 (but
+  // not of carrier 24, whose window starts at group 0) and costs it a slot.
+  task automatic pause_sweep();
+    int take [2];
+    int latency [2];
+    int shortest [2];
+    int positions [2] = '{PAUSE_REFERENCE, PAUSE_AT};
+    for (int pause = PAUSE_FIRST; pause < PAUSE_FIRST + SLOT_CYCLES; pause++) begin
+      fresh_start("short");
+      foreach (positions[i]) begin
+        offer_after_gap(positions[i], pause);
+        take[i] = last_take_cycle;
+      end
+      stream_wait();
+      foreach (positions[i]) begin
+        latency[i] = out_cycles[positions[i]] - take[i];
+        if (pause == PAUSE_FIRST || latency[i] < shortest[i])
+          shortest[i] = latency[i];
+      end
+      $display("ccic_tb: carriers %0d and %0d taken %0d edges after the one before, left %0d and %0d cycles later",
+               in_words[positions[0]][204:192], in_words[positions[1]][204:192], pause, latency[0], latency[1]);
+    end
+    if (shortest[1] != shortest[0])
+      error($sformatf("shortest latency after a pause is %0d cycles for carrier %0d, %0d for carrier %0d",
+                      shortest[1], in_words[positions[1]][204:192], shortest[0], in_words[positions[0]][204:192]));
   endtask
 
   function automatic logic [6:0] other_node();
@@ -1132,9 +1172,61 @@ module ccic_tb;
     end
   endtask
 
+  // Holds the source at the given row, then offers the row so that it is
+  // taken exactly gap edges after the row before it.
+  task automatic offer_after_gap(input int position, input int gap);
+    int previous_take;
+    src_limit = position;
+    while (src_next < position) @(negedge clk);
+    previous_take = last_take_cycle;
+
+    // release the source one edge before the take
+    do begin
+      @(posedge clk);
+      #1;
+    end while (core_cycle < previous_take + gap - 1);
+    src_limit = case_length;
+    @(posedge clk);
+    #1;
+    if (src_next != position + 1 || last_take_cycle != previous_take + gap)
+      error($sformatf("%s: carrier %0d taken at cycle %0d, wanted %0d edges after cycle %0d", case_name,
+                      in_words[position][204:192], last_take_cycle, gap, previous_take));
+  endtask
+
+  // repeated carrier, taken gap edges after the one before it
+  task automatic race_pass(input int repeat_at, input int gap);
+    fresh_start("race");
+    offer_after_gap(repeat_at, gap);
+    stream_wait();
+    check_counts();
+    $display("ccic_tb: race, carrier %0d again %0d edges after carrier %0d, %0d outputs checked",
+             in_words[repeat_at][204:192], gap, in_words[repeat_at - 1][204:192], out_next);
+  endtask
+
+  // Sweep the gap over more than a slot. A stale eviction choice loses the
+  // update of the repeated carrier at one take edge only, and the edge moves
+  // with any change to the fetch timing.
+  task automatic race_sweep();
+    int repeat_at;
+    load_case("race");
+
+    // find the repeated carrier
+    repeat_at = 0;
+    for (int i = 1; i < case_length && repeat_at == 0; i++)
+      if (in_words[i][204:192] <= in_words[i - 1][204:192])
+        repeat_at = i;
+    if (repeat_at == 0)
+      fatal("race: case has no repeated carrier");
+    src_gap_pct = 0;
+    sink_stall_pct = 0;
+    for (int gap = RACE_GAP_FIRST; gap <= RACE_GAP_LAST; gap++)
+      race_pass(repeat_at, gap);
+  endtask
+
   task automatic test_errors();
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.5e6;
     run_case("errors");
+    race_sweep();
   endtask
 
   // set B committed in mid-stream, applied at carrier P
@@ -1177,8 +1269,8 @@ module ccic_tb;
   endtask
 
   task automatic test_limits();
-    string names [6] = '{"limits_strong", "limits_zero_x", "limits_zero_h", "limits_dead_branch",
-                         "limits_lambda_zero", "limits_saturated"};
+    string names [7] = '{"limits_strong", "limits_zero_x", "limits_zero_h", "limits_dead_branch",
+                         "limits_lambda_zero", "limits_saturated", "limits_tiny"};
     watchdog_ns = 2.0e6;
     foreach (names[i])
       run_case(names[i]);
