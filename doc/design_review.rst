@@ -192,13 +192,15 @@ model, sign-off check or project script that covers it.
      - medium
      - The first set after a core reset applies at once, before the
        initialisation and before ``in_ready`` rises.
-     - ``core_reset``, ``config``
+     - ``core_reset`` (restart at carrier 3001 with no ``in_first``, case
+       ``midsymbol``), ``config``
    * - S4
      - A core reset loaded configuration that had not been committed.
      - medium
      - A committed copy, changed whole only by ``COMMAND``, serves every
        transfer to the core.
-     - ``config``, ``core_reset``
+     - ``core_reset`` (registers written without a commit before the
+       reset), ``config``
    * - S5
      - A re-initialisation by ring command left the groups in the pool with
        their old state.

@@ -977,6 +977,8 @@ module ccic_tb;
   // rst_n alone in mid-traffic, then a fresh short case
   task automatic test_core_reset();
     string traffic [2] = '{"errors", "stalls"};
+    logic [16:0] restart_config [16];
+    logic [15:0] restart_set [4];
     int delay;
     logic [15:0] status;
     watchdog_ns = 1.5e6;
@@ -1008,6 +1010,33 @@ module ccic_tb;
       check_restart();
       check_counts();
     end
+
+    // Commit a set in mid-symbol, then write other values without a commit.
+    // After a core reset the core must take the committed set at once, with
+    // no in_first, and never the registers being written.
+    src_gap_pct = 15;
+    sink_stall_pct = 15;
+    fresh_start("stalls");
+    while (out_next == 0) @(posedge clk);
+    $readmemh("tests/cases/midsymbol/config.hex", restart_config);
+    foreach (restart_set[i]) restart_set[i] = restart_config[i][15:0];
+    program_set(restart_set);
+    ring_write(REG_COMMAND, COMMIT);
+    wait_commit_done("set committed in mid-symbol");
+    ring_write(REG_LAMBDA, 16'h6000);
+    ring_write(REG_INIT_DIAG, 16'h8000);
+    ring_write(REG_OUT_SHIFT, 16'h0005);
+    core_reset_fall();
+    fork
+      restart_after_reset("midsymbol");
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    stream_wait();
+    check_restart();
+    check_counts();
   endtask
 
   // a frame straddling the ring reset
