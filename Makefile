@@ -28,16 +28,17 @@ engine-test:
 model:
 	bash model/run_murphi.sh
 
-# Bench, coverage and mutants on the RTL of each kit
-BENCH_CHECKS ?= lock,design,bench
+# Bench on the RTL of each kit; coverage and mutants on the sky130 build,
+# whose RTL differs from the IHP build only in the two wrappers
+SIGNOFF_CORES ?= 4
 
 bench: bench-ccic bench-ihp
 
 bench-ccic:
-	signoff run signoff/ccic.toml --only $(BENCH_CHECKS) --out build/signoff/ccic.bench
+	signoff run signoff/ccic.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ccic.bench
 
 bench-ihp:
-	signoff run signoff/ccic_ihp.toml --only $(BENCH_CHECKS) --out build/signoff/ccic_ihp.bench
+	signoff run signoff/ccic_ihp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ccic_ihp.bench
 
 include flow/flow.mk
 

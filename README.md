@@ -68,7 +68,7 @@ The block is flat, so flat timing across a hierarchy has nothing to judge.
 
 The test command, which CI runs on a clean checkout:
 
-    make ci
+    make -j3 ci
 
 It checks that the committed cases match the model, runs the model's
 self-checks, runs `signoff run --only lock,design,bench,coverage,mutants`
