@@ -146,6 +146,10 @@ design:
      - The canceller against a floating-point MVDR, and the numeric limits
    * - Design review
      - Faults found in the plan, their fixes and the tests that cover them
+   * - Verification
+     - The testbench runs, coverage, mutants and what is not yet run
+   * - Integration notes
+     - Connection, bring-up, budgets and hand-off views
 
 Units
 ~~~~~
