@@ -65,6 +65,17 @@ are empty. Area is the standard-cell area as placed.
      -
      - 1.008 (49.3% util.)
      - :doc:`placement-first`
+   * - place-4
+     - d1d29dd
+     - placement, repair
+     - 78,960 (75,259)
+     - -0.131
+     - -1.45
+     - +0.010
+     - 0.0999
+     -
+     - 49% util.
+     - :doc:`placement-first`
    * - ihp-synth-1
      - 6fa447b
      - synthesis (IHP)

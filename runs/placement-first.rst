@@ -1,7 +1,7 @@
 First placements
 ================
 
-Three placements of the full netlist on the trial floorplan (core 5,655.70 x
+Four placements of the full netlist on the trial floorplan (core 5,655.70 x
 1,093.44 um at 46%) at 12.304 ns decided the RTL work so far. Each ran
 ``make place`` with eight threads: placement took about 1,200 s and repair
 about 500 s.
@@ -34,8 +34,26 @@ recoding. A placement density of 0.70 instead of 0.60 gave -0.944 ns and was
 not kept, for routability. The netlist with rounded diagonal codes (commit
 6fa447b) gave -1.408 ns and -1418.38 ns on the same path.
 
-The fix is in the RTL: decode the slot table one cycle ahead, so that every
-operand select of a lane's first stage comes from its own flip-flop.
+The fix is in the RTL (commit d1d29dd): the slot table is decoded one row
+ahead, so that every operand select of a lane's first stage comes from its
+own flip-flop, with one-hot picks in four copies per port.
+
+After the fix
+-------------
+
+.. code-block:: text
+
+   repair: slow setup WNS -0.131 ns, TNS -1.45 ns, hold WNS 0.176 ns (ideal clocks)
+   repair: fast setup WNS 3.917 ns, TNS 0.00 ns, hold WNS 0.010 ns (ideal clocks)
+
+   Startpoint: u_sequencer.issue_slot[1]$_SDFFE_PN0P_
+   Endpoint: u_engine.lanes[1].lane_unit.stage1_imag_rows[15]$_DFF_P_
+
+Run place-4 meets the placement bar of -0.6 ns. The worst paths now start at
+the sequencer's ``issue_slot`` register, which selects the state register
+that every lane reads in the issue cycle and fans out to 256 selects. The
+next fix is to keep several copies of ``issue_slot`` in the sequencer, each
+driving a share of the state view.
 
 Other findings
 --------------
@@ -65,3 +83,7 @@ repaired before the clock tree.
      - -1.408
      - -1418.4
      - engine control to lane
+   * - d1d29dd
+     - -0.131
+     - -1.45
+     - sequencer ``issue_slot`` to lane

@@ -9,9 +9,9 @@ sky130 (sky130hd) second source of a design that shipped on IHP SG13G2; the
 IHP reference is synthesized from the same RTL. The core runs at 81.27 MHz
 and takes one carrier every 14 cycles.
 
-![Placement of ccic, run place-3](doc/images/placement.png)
+![Placement of ccic, run place-4](doc/images/placement.png)
 
-The picture shows run place-3 (commit 6fa447b): the engine in the middle,
+The picture shows run place-4 (commit d1d29dd): the engine in the middle,
 the two 2 x 2 groups of SRAMs with the capture registers in the channel
 between their rows, and the met5 straps in red.
 
@@ -23,16 +23,16 @@ sign-off run have not been reached.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.304 ns, placed WNS no worse than -0.6 ns | WNS -1.408 ns, TNS -1418 ns (placed, ideal clocks) | place-3, 6fa447b |
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns, placed WNS no worse than -0.6 ns | WNS -0.131 ns, TNS -1.45 ns (placed, ideal clocks) | place-4, d1d29dd |
 | Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | bench `workload`, d1d29dd |
-| Standard cells | about 37,000 (ceiling 74,000) | 81,953 (78,426 logic) | synth of place-3, 6fa447b |
+| Standard cells | about 37,000 (ceiling 74,000) | 78,960 (75,259 logic) | synthesis of place-4, d1d29dd |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan, 6fa447b |
 | Bit-exact to the reference model | every output | every case, RTL of both kits | bench, d1d29dd |
 | Accuracy against floating-point MVDR | within 0.5 dB, 0 to 40 dB | within 0.02 dB | `model/ccic_accuracy.py`, 74c72b4 |
-| Starting utilization | 46% | 46.0% at the floorplan, 49.3% placed | place-3, 6fa447b |
-| Port budgets, uncertainty, derates | the specification's | set in the SDC; `signoff --early` passes | CI, 6fa447b |
+| Starting utilization | 46% | 46% at the floorplan, 49% placed | place-4, d1d29dd |
+| Port budgets, uncertainty, derates | the specification's | set in the SDC; `signoff --early` passes on the placed design | CI trial, 6fa447b |
 | Clock insertion delay | at most 3.5 ns at ss | not measured (no clock tree yet) | |
-| Hold at ff | no violation | +0.010 ns (ideal clocks) | place-3, 6fa447b |
+| Hold at ff | no violation | +0.010 ns (ideal clocks) | place-4, d1d29dd |
 | Static IR drop | at most 3% a rail | not measured | |
 | IHP and sky130 netlists bit-identical | whole workload | not measured (the RTL of both kits is) | |
 | IHP reference synthesis | | 139,050 cells (69,244 logic, 69,800 buffers) | ihp-synth-1, 6fa447b |
@@ -50,9 +50,8 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 
-- Placed timing misses the -0.6 ns bar (-1.408 ns in place-3). The engine's
-  control path that led it was redesigned in d1d29dd; that netlist has not
-  been placed yet in a recorded run.
+- Placed timing meets the -0.6 ns bar at -0.131 ns (place-4) but is not yet
+  met; the worst paths start at the sequencer's `issue_slot` fan-out.
 - The cell count is 2.1 times the planned 37,000 (`runs/synthesis-first.rst`).
 - Clock tree, routing, GDS, the whole sign-off run, IR drop, the scan shift
   simulation, the four-state simulation, the gate-level comparison of the
