@@ -7,7 +7,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci cases check-cases bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
 
 all: ci
 
@@ -20,6 +20,9 @@ check-cases:
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
+
+check-kit-files:
+	$(PYTHON) scripts/check_kit_files.py
 
 engine-test:
 	$(MAKE) -C tests/engine
@@ -52,7 +55,7 @@ early-ihp: build/ccic_ihp/synth.v
 	signoff run signoff/ccic_ihp.toml --early build/ccic_ihp/synth.v --out build/signoff/ccic_ihp.early
 
 # Checks of every landing
-ci: check-cases model-test bench ci-place early check-floorplan
+ci: check-cases model-test check-kit-files bench ci-place early check-floorplan
 
 clean:
 	rm -rf build/ccic build/ccic_ihp build/signoff

@@ -82,7 +82,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/sky130/config.mk",
+    "config": "constraints/sky130/synth.mk",
     "sdc": [
       "constraints/sky130/func.sdc",
       "constraints/sky130/shift.sdc"

@@ -82,7 +82,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/ihp/config.mk",
+    "config": "constraints/ihp/synth.mk",
     "sdc": [
       "constraints/ihp/func.sdc",
       "constraints/ihp/shift.sdc"

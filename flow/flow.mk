@@ -38,26 +38,26 @@ $(KIT_VIEWS) &: flow/kit_views.sh
 
 # Synthesis, sky130
 synth: $(FLOW_BUILD)/synth.v
-$(FLOW_BUILD)/sums/synth.sum: $(RTL_FILES) flow/sky130/config.mk constraints/sky130/func.sdc flow/kit_views.sh FORCE
+$(FLOW_BUILD)/sums/synth.sum: $(RTL_FILES) constraints/sky130/synth.mk constraints/sky130/func.sdc flow/kit_views.sh FORCE
 	$(content_sum)
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/sums/synth.sum $(KIT_VIEWS)
 	rm -rf $(FLOW_BUILD)/orfs
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "synth: running, log in $(FLOW_BUILD)/logs/synth.log"
-	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sky130/config.mk CCIC_KIT=$(CCIC_KIT) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs synth \
+	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/constraints/sky130/synth.mk CCIC_KIT=$(CCIC_KIT) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs synth \
 	  >$(FLOW_BUILD)/logs/synth.log 2>&1 || (tail -n 20 $(FLOW_BUILD)/logs/synth.log; exit 1)
 	cp $(FLOW_BUILD)/orfs/results/sky130hd/ccic/base/1_2_yosys.v $@
 	sh flow/cell_count.sh $@ $(FLOW_BUILD)/orfs/reports/sky130hd/ccic/base/synth_stat.txt | tee $(FLOW_BUILD)/synth_cells.txt
 
 # Synthesis, IHP reference
 ihp-synth: $(IHP_BUILD)/synth.v
-$(IHP_BUILD)/sums/synth.sum: $(IHP_RTL_FILES) flow/ihp/config.mk constraints/ihp/func.sdc FORCE
+$(IHP_BUILD)/sums/synth.sum: $(IHP_RTL_FILES) constraints/ihp/synth.mk constraints/ihp/func.sdc FORCE
 	$(content_sum)
 $(IHP_BUILD)/synth.v: $(IHP_BUILD)/sums/synth.sum
 	rm -rf $(IHP_BUILD)/orfs
 	@mkdir -p $(IHP_BUILD)/logs
 	@echo "ihp-synth: running, log in $(IHP_BUILD)/logs/synth.log"
-	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ihp/config.mk NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(IHP_BUILD)/orfs synth \
+	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/constraints/ihp/synth.mk NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(IHP_BUILD)/orfs synth \
 	  >$(IHP_BUILD)/logs/synth.log 2>&1 || (tail -n 20 $(IHP_BUILD)/logs/synth.log; exit 1)
 	cp $(IHP_BUILD)/orfs/results/ihp-sg13g2/ccic_ihp/base/1_2_yosys.v $@
 	sh flow/cell_count.sh $@ $(IHP_BUILD)/orfs/reports/ihp-sg13g2/ccic_ihp/base/synth_stat.txt | tee $(IHP_BUILD)/synth_cells.txt

@@ -2,7 +2,7 @@ First synthesis
 ===============
 
 The first full-size synthesis of ``ccic`` on sky130hd (ORFS, the settings in
-``flow/sky130/config.mk``) gave 88,870 cells, of which 84,182 are logic
+``constraints/sky130/synth.mk``) gave 88,870 cells, of which 84,182 are logic
 cells without buffers and ties, with 7,229 flip-flops and 0.546 mm2 of
 standard cells. Later netlists of the same architecture came to 80,420 and
 81,953 cells (78,426 logic). The plan expected about 37,000 cells and

@@ -36,6 +36,7 @@ sign-off run have not been reached.
 | Static IR drop | at most 3% a rail | not measured | |
 | IHP and sky130 netlists bit-identical | whole workload | not measured (the RTL of both kits is) | |
 | IHP reference synthesis | | 139,050 cells (69,244 logic, 69,800 buffers) | ihp-synth-1, 6fa447b |
+| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 5 kit files each, 22 shared (design files) | `scripts/check_kit_files.py`, CI |
 
 ## What is closed and what is open
 
@@ -70,7 +71,8 @@ The test command, which CI runs on a clean checkout:
     make -j3 ci
 
 It checks that the committed cases match the model, runs the model's
-self-checks, runs `signoff run --only lock,design,bench,coverage,mutants`
+self-checks, checks that the two kits' design files differ only under
+`rtl/KIT` and `constraints/KIT` (`scripts/check_kit_files.py`), runs `signoff run --only lock,design,bench,coverage,mutants`
 on `ccic` and `--only lock,design,bench` on `ccic_ihp`, takes `ccic` through
 synthesis, floorplan, power grid and global placement with the CI checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
@@ -105,8 +107,8 @@ sky130A and ihp-sg13g2 kits (`$PDK_ROOT`), and rumur for `make model`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL shared by both kits; `rtl/sky130/` and `rtl/ihp/` hold the RAM and clock-gate wrappers |
-| `constraints/` | SDC for `func` and `shift`, one folder for each kit |
-| `flow/` | synthesis settings for each kit, the stages, the pin order |
+| `constraints/` | SDC for `func` and `shift` and the synthesis settings, one folder for each kit |
+| `flow/` | the stages after synthesis, the pin order, the make rules |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact model, stimulus, case writer, slot-table generator, Murphi models |
 | `tests/` | cases written by the model, the engine and unit tests, the model's self-checks |
