@@ -7,7 +7,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci ci-check-floorplan cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
 
 all: ci
 
@@ -54,8 +54,12 @@ early-ccic: build/ccic/3_place.odb
 early-ihp: build/ccic_ihp/synth.v
 	signoff run signoff/ccic_ihp.toml --early build/ccic_ihp/synth.v --out build/signoff/ccic_ihp.early
 
-# Checks of every landing
-ci: check-cases model-test check-kit-files bench ci-place early check-floorplan
+# Checks of every landing. The floorplan check builds nothing, so it waits
+# here for the placement that ci-place makes.
+ci: check-cases model-test check-kit-files bench ci-place early ci-check-floorplan
+
+ci-check-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan
 
 clean:
 	rm -rf build/ccic build/ccic_ihp build/signoff
