@@ -7,7 +7,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci ci-check-floorplan four-state cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
 
 all: ci
 
@@ -44,6 +44,10 @@ bench-ihp:
 	signoff run signoff/ccic_ihp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ccic_ihp.bench
 
 include flow/flow.mk
+
+# Four-state reset check on the sky130 netlist
+four-state: $(FLOW_BUILD)/synth.v
+	bash scripts/four_state.sh $(FLOW_BUILD)/synth.v
 
 # Constraints and taps before routing
 early: early-ccic early-ihp

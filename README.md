@@ -34,6 +34,7 @@ sign-off run have not been reached.
 | Clock insertion delay | at most 3.5 ns at ss | not measured (no clock tree yet) | |
 | Hold at ff | no violation | +0.010 ns (ideal clocks) | place-4, d1d29dd |
 | Static IR drop | at most 3% a rail | not measured | |
+| No control output unknown after reset | four-state simulation | `four_state: PASS`, `in_ready` rises 507 cycles after `rst_n` | `make four-state`, netlist of d1d29dd |
 | IHP and sky130 netlists bit-identical | whole workload | not measured (the RTL of both kits is) | |
 | IHP reference synthesis | | 139,050 cells (69,244 logic, 69,800 buffers) | ihp-synth-1, 6fa447b |
 | Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 5 kit files each, 22 shared (design files) | `scripts/check_kit_files.py`, CI |
@@ -49,13 +50,14 @@ Closed:
 - Constraints by mode for both kits, synthesis for both kits, the team's
   floorplan, power-grid and placement stages with scan chains.
 
-Open (each is in `signoff/pending` with its figure):
+Open (the misses that have a figure or a missing script are rows of
+`signoff/pending`):
 
 - Placed timing meets the -0.6 ns bar at -0.131 ns (place-4) but is not yet
   met; the worst paths start at the sequencer's `issue_slot` fan-out.
 - The cell count is 2.1 times the planned 37,000 (`runs/synthesis-first.rst`).
 - Clock tree, routing, GDS, the whole sign-off run, IR drop, the scan shift
-  simulation, the four-state simulation, the gate-level comparison of the
+  simulation, the gate-level comparison of the
   IHP and sky130 netlists, and the hand-off views are not built yet.
 - The canceller trains P on carriers that contain the wanted signal, so with
   imperfect channel estimates it loses against plain maximal-ratio combining
@@ -90,6 +92,7 @@ Other targets:
 | `make cases` | the test cases from `model/ccic_cases.py` |
 | `make engine-test` | the engine's own bit-exact unit test |
 | `make model` | the Murphi models (outside CI, about five minutes) |
+| `make four-state` | the four-state Icarus simulation of the synthesized netlist after reset |
 
 A stage reruns only when the content of its inputs or settings changes.
 Make `build` a link to a folder outside the checkout if you want the results
