@@ -140,7 +140,8 @@ model, sign-off check or project script that covers it.
      - medium
      - Capture registers inside each kit wrapper. The four-state run uses a
        corrected run-time copy outside the repository.
-     - ``bench``, ``gatesim``, four-state run not yet covered
+     - ``bench`` on both wrappers, ``make four-state`` (the corrected copy
+       is made at run time); ``gatesim`` not yet run
    * - R17
      - A loaded scan flop, clock OCV and gated-branch skew leave 9.7 ns of
        logic a stage, and a complex product with its add took 8.8 ns.
