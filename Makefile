@@ -7,7 +7,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
 
 all: ci
 
@@ -48,6 +48,10 @@ include flow/flow.mk
 # Four-state reset check on the sky130 netlist
 four-state: $(FLOW_BUILD)/synth.v
 	bash scripts/four_state.sh $(FLOW_BUILD)/synth.v
+
+# Scan shift through every chain of the placed design
+scan-shift: $(FLOW_BUILD)/4_repair.odb
+	bash scripts/scan_shift.sh $(FLOW_BUILD)/4_repair.odb
 
 # Constraints and taps before routing
 early: early-ccic early-ihp

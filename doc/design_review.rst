@@ -82,7 +82,8 @@ model, sign-off check or project script that covers it.
      - high
      - ``test_mode`` bypasses the synchronisers, and the reset pins are
        inactive in ``shift``.
-     - not yet covered (scan shift simulation)
+     - ``make scan-shift``: a 0 through every synchroniser stage resets
+       no chain
    * - R9
      - A ring reset in mid-transfer clears the payload after the core has
        seen the request, and the core loads lambda 0.

@@ -30,11 +30,12 @@ sign-off run have not been reached.
 | Bit-exact to the reference model | every output | every case, RTL of both kits | bench, d1d29dd |
 | Accuracy against floating-point MVDR | within 0.5 dB, 0 to 40 dB | within 0.02 dB | `model/ccic_accuracy.py`, 74c72b4 |
 | Starting utilization | 46% | 46% at the floorplan, 49% placed | place-4, d1d29dd |
-| Port budgets, uncertainty, derates | the specification's | set in the SDC; `signoff --early` passes on the placed design | CI trial, 6fa447b |
+| Port budgets, uncertainty, derates | the specification's | set in the SDC; `signoff --early` passes on the placed design | CI trial, c797fac |
 | Clock insertion delay | at most 3.5 ns at ss | not measured (no clock tree yet) | |
 | Hold at ff | no violation | +0.010 ns (ideal clocks) | place-4, d1d29dd |
 | Static IR drop | at most 3% a rail | not measured | |
 | No control output unknown after reset | four-state simulation | `four_state: PASS`, `in_ready` rises 507 cycles after `rst_n` | `make four-state`, netlist of d1d29dd |
+| Scan shift through every chain, 0 in every synchroniser stage | all eight chains | `scan_shift: PASS` (1103 x 6, 1104, 262 flops) | `make scan-shift`, place-4 database |
 | IHP and sky130 netlists bit-identical | whole workload | not measured (the RTL of both kits is) | |
 | IHP reference synthesis | | 139,050 cells (69,244 logic, 69,800 buffers) | ihp-synth-1, 6fa447b |
 | Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 5 kit files each, 22 shared (design files) | `scripts/check_kit_files.py`, CI |
@@ -56,13 +57,15 @@ Open (the misses that have a figure or a missing script are rows of
 - Placed timing meets the -0.6 ns bar at -0.131 ns (place-4) but is not yet
   met; the worst paths start at the sequencer's `issue_slot` fan-out.
 - The cell count is 2.1 times the planned 37,000 (`runs/synthesis-first.rst`).
-- Clock tree, routing, GDS, the whole sign-off run, IR drop, the scan shift
-  simulation, the gate-level comparison of the
+- Clock tree, routing, GDS, the whole sign-off run, IR drop, the gate-level
+  comparison of the
   IHP and sky130 netlists, and the hand-off views are not built yet.
 - The canceller trains P on carriers that contain the wanted signal, so with
   imperfect channel estimates it loses against plain maximal-ratio combining
   when the interference is weak (`doc/accuracy.rst`).
 - Off-diagonal values saturate at +-4 without being counted.
+- The placement stage leaves the RTL's tie-low nets of `scan_out` in the
+  database, so a netlist written from it drives each `scan_out` bit twice.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -92,6 +95,7 @@ Other targets:
 | `make cases` | the test cases from `model/ccic_cases.py` |
 | `make engine-test` | the engine's own bit-exact unit test |
 | `make model` | the Murphi models (outside CI, about five minutes) |
+| `make scan-shift` | the scan shift simulation through the eight chains of the placed design |
 | `make four-state` | the four-state Icarus simulation of the synthesized netlist after reset |
 
 A stage reruns only when the content of its inputs or settings changes.
@@ -121,4 +125,4 @@ sky130A and ihp-sg13g2 kits (`$PDK_ROOT`), and rumur for `make model`.
 | `runs/` | the table of runs and a record of each run that decided something |
 
 The figures above are from the commits named in the table; this README was
-last updated at commit d1d29dd.
+last updated after commit ec5ad9f; its CI figures come from a clean-checkout run of c797fac (29 minutes).
