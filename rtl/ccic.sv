@@ -60,6 +60,7 @@ module ccic
   // Sequencer to engine and state bank
   logic         issue_valid;
   logic [1:0]   issue_slot;
+  logic [15:0]  issue_slot_copies;
   logic         issue_error;
   logic [3:0]   slot_busy;
   logic [1:0]   store_slot;
@@ -176,6 +177,7 @@ module ccic
     .pop           (pop),
     .issue_valid   (issue_valid),
     .issue_slot    (issue_slot),
+    .issue_slot_copies(issue_slot_copies),
     .issue_error   (issue_error),
     .slot_busy     (slot_busy),
     .store_slot    (store_slot),
@@ -226,6 +228,7 @@ module ccic
     .issue_first   (issue_first),
     .issue_error   (issue_error),
     .issue_slot    (issue_slot),
+    .issue_slot_copies(issue_slot_copies),
     .cfg_lambda    (cfg_lambda),
     .cfg_inv_lambda(cfg_inv_lambda),
     .load_valid    (load_valid),

@@ -19,6 +19,7 @@ module ccic_sequencer
   // Engine
   output logic       issue_valid,
   output logic [1:0] issue_slot,
+  output logic [15:0] issue_slot_copies,
   output logic       issue_error,
   input  logic [3:0] slot_busy,
   output logic [1:0] store_slot,
@@ -182,6 +183,18 @@ module ccic_sequencer
         issue_slot <= head_error ? 2'd0 : head_slot;
         issue_error <= head_error;
       end
+    end
+  end
+
+  // Eight copies of issue_slot for the state read, each selecting 32 bits of the
+  // direct word, so that no copy drives more than a few dozen multiplexers
+  for (genvar copy = 0; copy < 8; copy++) begin : slot_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        issue_slot_copies[2 * copy +: 2] <= 2'd0;
+      else if (issue_now)
+        issue_slot_copies[2 * copy +: 2] <= head_error ? 2'd0 : head_slot;
     end
   end
 
@@ -482,6 +495,13 @@ module ccic_sequencer
 
   assert property (no_pending_update)
     else $error("group %0d issued while its previous update is pending", head_group);
+
+  // The state read's copies of issue_slot always equal it
+  always @(posedge clk)
+    if (rst_n)
+      for (int copy = 0; copy < 8; copy++)
+        assert (issue_slot_copies[2 * copy +: 2] == issue_slot)
+          else $error("copy %0d of issue_slot differs", copy);
 
   // R5: a carrier that can issue at a slot boundary does issue, so issues are exactly
   // 14 cycles apart in sustained traffic

@@ -15,7 +15,7 @@ module ccic_state_regs #(
   input  logic [7:0]         diagonal_slot,
   input  logic [63:0]        diagonal_data,
   input  logic [16*VIEWS-1:0] view_slot,
-  input  logic [1:0]         direct_slot,
+  input  logic [15:0]        direct_slot,
   input  logic [8*VIEWS-1:0] view_direct,
   output logic [256*VIEWS-1:0] view_data,
   input  logic [1:0]         store_slot,
@@ -63,12 +63,14 @@ module ccic_state_regs #(
     end
   end
 
-  // Read ports. Each 32 bits of a view take the word of direct_slot while their bit of view_direct is set,
+  // Read ports. Each 32 bits of a view take the word of their copy of direct_slot while their bit of view_direct is set,
   // and the word of their own copy of view_slot otherwise, so that a late direct_slot passes one 4:1 and
   // one 2:1 selection only and no select drives more than 32 bits.
   logic [255:0] direct_word;
 
-  assign direct_word = words[256 * direct_slot +: 256];
+  for (genvar part = 0; part < 8; part++) begin : direct
+    assign direct_word[32 * part +: 32] = words[256 * direct_slot[2 * part +: 2] + 32 * part +: 32];
+  end
 
   for (genvar view = 0; view < VIEWS; view++) begin : read
     for (genvar part = 0; part < 8; part++) begin : parts
