@@ -20,6 +20,62 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density [setting PLACE_DENSITY 0.60] -timing_driven \
   -pad_left [setting CELL_PAD 1] -pad_right [setting CELL_PAD 1]
 
+# The SRAMs' capture registers and write registers stand beside the macro pins
+# that they read or drive, in the channel between the macro rows: the read pins
+# allow 27.6 fF, about 150 um of wire. Each is moved next to its pin and the
+# legaliser then finds it a site there.
+# Timing-driven placement buffers these nets, so take those buffers out first;
+# the repair stage buffers again what the new places need.
+proc macro_data_buffers {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match {dout0*} $pin] && ![string match {din0*} $pin]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[string match sky130_fd_sc_hd__buf_* [[$cell getMaster] getName]]} { lappend names [$cell getName] }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+for {set round 0} {$round < 8} {incr round} {
+  set names [macro_data_buffers]
+  if {![llength $names]} break
+  puts "place: removing [llength $names] buffers on the macros' data pins"
+  remove_buffers {*}$names
+}
+set beside 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] macro_x macro_y
+  set macro_box [$inst getBBox]
+  set macro_mid [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match {dout0*} $pin] && ![string match {din0*} $pin]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    # into the channel, away from the macro's body
+    set offset [expr {$pin_y < $macro_mid ? -10 * $dbu : 10 * $dbu}]
+    foreach other [$net getITerms] {
+      set register [$other getInst]
+      if {$register eq $inst || [[$register getMaster] isBlock]} continue
+      set other_pin [[$other getMTerm] getName]
+      if {[string match {dout0*} $pin] && $other_pin ne "D"} continue
+      if {[string match {din0*} $pin] && $other_pin ne "Q"} continue
+      $register setLocation $pin_x [expr {$pin_y + $offset}]
+      incr beside
+    }
+  }
+}
+puts "place: $beside capture and write registers moved beside their macro pins"
+
 # Clock domain of a register: follow its clock pin back through buffers,
 # inverters and clock gates to a port
 proc clock_port {iterm} {
@@ -110,11 +166,41 @@ lappend chains [move_end [by_location [dict get $registers ring_clk] 20.0]]
 
 # Nets of the scan ports. The RTL ties scan_out low, so free each output from
 # its tie net first.
+proc remove_dead_drivers {net} {
+  # Remove the cells that drove a net which now has no load, and then those
+  # that drove their inputs, so that no tie or buffer is left driving nothing
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq ""} { return }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+    }
+    set driven [list]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { lappend driven [$iterm getNet] }
+    }
+    if {[llength $driven]} { return }
+    puts "place: removing [$driver getName] ([[$driver getMaster] getName]), which drove only [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} { error "place: no port $name" }
   if {[$bterm getIoType] eq "OUTPUT"} {
-    if {[$bterm getNet] ne "NULL"} { $bterm disconnect }
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+      remove_dead_drivers $old
+    }
     set net [odb::dbNet_create $::block "scan_out_net_[string map {[ _ ] {}} $name]"]
     $bterm connect $net
     return $net
@@ -170,6 +256,17 @@ foreach chain $chains {
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]) / double([tcl::mathfunc::max {*}$core_lengths])}]
 puts [format "place: clk chains within %.2f%%" [expr {100 * $spread}]]
+global_connect
+
+# One tie cell for each tied pin, beside it, so that no tie net crosses the
+# die (the SRAMs' port-1 pins are tied on their outer edges)
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { incr ties }
+}
+puts "place: $ties tie cells"
 global_connect
 
 # Legalise

@@ -1,0 +1,35 @@
+#!/bin/sh
+# Clock insertion delay (at most 3.5 ns at ss, every sink, macros included) and
+# clock-path slew at every pin of the tree, at each corner and mode.
+# Usage: scripts/insertion_delay.sh DB [SPEF]. Each corner and mode runs in an
+# OpenROAD session of its own, with one corner loaded.
+set -u
+db=${1:?database}
+spef=${2:-}
+limit=${INSERTION_LIMIT_NS:-3.5}
+out=${INSERTION_OUT:-build/ccic/insertion}
+mkdir -p "$out"
+[ -f "$db" ] || { echo "insertion_delay: FAIL no database $db"; exit 1; }
+if [ -n "$spef" ] && [ ! -f "$spef" ]; then echo "insertion_delay: FAIL no SPEF $spef"; exit 1; fi
+status=0
+for mode in func shift; do
+  for corner in slow typical fast; do
+    echo "insertion_delay: $corner corner, $mode mode"
+    log=$out/${corner}_$mode.log
+    CHECK_DB=$db CHECK_SPEF=$spef CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_LIMIT_NS=$limit \
+      CCIC_KIT=${CCIC_KIT:-$(pwd)/build/ccic/kit} \
+      timeout 1800 openroad -no_init -no_splash -exit scripts/insertion_delay.tcl >"$log" 2>&1
+    rc=$?
+    grep '^insertion:' "$log"
+    if [ $rc -ne 0 ]; then
+      echo "insertion_delay: FAIL $corner $mode (exit $rc, log $log)"
+      grep -E 'ERROR|^Error' "$log" | head -5
+      status=1
+    elif ! grep -q '^insertion: done, 0 failures' "$log" || ! grep -q "^insertion: clk $corner $mode sinks" "$log"; then
+      echo "insertion_delay: FAIL $corner $mode gave no complete report (log $log)"
+      status=1
+    fi
+  done
+done
+if [ $status -eq 0 ]; then echo "insertion_delay: PASS"; else echo "insertion_delay: FAIL"; fi
+exit $status
