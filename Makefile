@@ -7,7 +7,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
 
 all: ci
 
@@ -52,6 +52,35 @@ four-state: $(FLOW_BUILD)/synth.v
 # Scan shift through every chain of the placed design
 scan-shift: $(FLOW_BUILD)/4_repair.odb
 	bash scripts/scan_shift.sh $(FLOW_BUILD)/4_repair.odb
+
+# Clock insertion delay and clock-path slew on the final layout
+insertion-delay: $(FLOW_BUILD)/final.odb
+	bash scripts/insertion_delay.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+
+# Whole sign-off: every stage to GDS, the sign-off command on both builds and
+# the project's own scripts. Every part runs even when an earlier one misses;
+# the target fails if any did.
+OWN_CHECKS = four_state scan_shift insertion_delay utilization netlist_match check_kit_files
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb $(IHP_BUILD)/synth.v
+	@mkdir -p build/signoff && rm -f build/signoff/own_checks.txt
+	@status=0; \
+	signoff run signoff/ccic.toml -j $(THREADS) --out build/signoff/ccic || status=1; \
+	signoff run signoff/ccic_ihp.toml -j $(THREADS) --out build/signoff/ccic_ihp || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  case $$check in \
+	    four_state) command="bash scripts/four_state.sh $(FLOW_BUILD)/final.v" ;; \
+	    scan_shift) command="bash scripts/scan_shift.sh $(FLOW_BUILD)/final.odb" ;; \
+	    insertion_delay) command="bash scripts/insertion_delay.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" ;; \
+	    utilization) command="$(MAKE) --no-print-directory utilization" ;; \
+	    netlist_match) command="bash scripts/netlist_match.sh $(IHP_BUILD)/synth.v $(FLOW_BUILD)/final.v" ;; \
+	    check_kit_files) command="$(PYTHON) scripts/check_kit_files.py" ;; \
+	  esac; \
+	  echo "signoff: $$check: $$command"; \
+	  if $$command >build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  tail -n 3 build/signoff/$$check.log; \
+	  echo "signoff: $$check $$result" | tee -a build/signoff/own_checks.txt; \
+	done; \
+	exit $$status
 
 # Constraints and taps before routing
 early: early-ccic early-ihp

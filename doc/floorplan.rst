@@ -106,12 +106,16 @@ wrong way. Macro m holds bits 32m+31 to 32m of the state word.
 Each row is flush with the north or south core edge, because rows narrower
 than 14 um beside a macro get no tap cell. The columns of a group are 60 um
 apart, and each group leaves 150 um of the strip's end free for the ring node
-and the scan connections. The engine spans x = 1,588.62 to 4,091.92 um.
+and the scan connections. The engine spans x = 1,588.62 to 4,114.46 um.
 Every location is on the 5 nm manufacturing grid.
 
 The channel of each group holds the capture and write registers of its
 macros. The read pins allow 27.6 fF, about 150 um of wire, so the capture
-registers must stay beside the pins. The channel's two mouths carry soft
+registers must stay beside the pins. The timing-driven placer left them next
+to the engine, up to 1,500 um from their pins, so the placement stage takes
+out the buffers that it put on the macros' data nets and moves each capture
+and write register 10 um into the channel from its pin, before legalization.
+The channel's two mouths carry soft
 placement blockages 30 um wide, which keep the placer from packing logic
 where the channel's wires leave it. Each macro has a halo of 5 um in which no
 row is left.
@@ -195,20 +199,51 @@ the first power figure of the placed design replaces it, and the strip is now
 2.83 mm from feed to middle, so you must repeat this derivation with that
 figure.
 
-Clock plan
+Clock tree
 ----------
 
 ``clk`` enters at the middle of the north edge and drops to the strip's
-centre line. From there a buffered spine runs west and east, with taps at the
-engine and at the channel of each macro group. The spine is built by hand
-from clkbuf_16 segments of 800 to 1,200 um (about 0.4 ns/mm at ss), because
-the tree builder's usual spacing of 250 to 500 um costs 0.65 to 1.1 ns/mm and
-would lose the insertion-delay limit. Below the taps the tree builder makes
-the local trees. A macro's clock pin and its capture registers hang on the
-same tap. The ``clk`` side of every crossing sits in the engine, so that no
-``clk`` register lies at the strip's ends.
+centre line. The clock tree stage (``make cts``) builds the spine by hand from
+clkbuf_16 cells, because the tree builder's usual spacing of 250 to 500 um
+costs 0.65 to 1.1 ns/mm and would lose the insertion-delay limit.
 
-.. list-table:: Insertion delay of ``clk`` at ss
+.. list-table:: Spine of ``clk``
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Place
+   * - 1
+     - ``clk_spine_entry``
+     - beside the port, so that the port's own net stays short
+   * - 2
+     - ``clk_spine_west``, ``clk_spine_east``, ``clk_spine_engine_west``,
+       ``clk_spine_engine_east``
+     - centre of the strip
+   * - 3
+     - ``clk_spine_west_1``, ``clk_spine_east_1``
+     - 1,000 um west and east of the centre
+   * - 3
+     - ``clk_tap_engine_0`` to ``clk_tap_engine_3``
+     - middle of each quarter of the engine
+   * - 4
+     - ``clk_tap_west``, ``clk_tap_east``
+     - middle of each macro group's channel
+
+Each sink of ``clk`` is moved to the tap of its place, and the tree builder
+makes the local trees below the taps only (``clock_tree_synthesis
+-clk_nets``). A macro's clock pin and the clock gate of its capture registers
+lie in the same group, so they share a tap.
+
+Before the taps are connected, every clock gate of ``clk`` is cloned: its
+registers are split by halving the longer side of their bounding box until a
+part holds at most 16 registers within 80 um, and each part gets its own copy
+of the gate (sdlclkp_4), placed in the middle of the part. The copies share
+the enable and the test enable, so the function is unchanged. Each copy
+drives its registers directly, with no tree below it, which saves the two
+buffer levels that a gate with 200 registers spread over the engine needed.
+
+.. list-table:: Insertion delay of ``clk`` at ss, as planned
    :header-rows: 1
 
    * - Part
@@ -222,8 +257,13 @@ same tap. The ``clk`` side of every crossing sits in the engine, so that no
    * - Total, limit 3.5 ns
      - 3.45 ns
 
-``ring_clk`` serves only the ring node at the west end and its tree stays
-local there.
+``make insertion-delay`` measures the delay at every register and macro clock
+pin, at each corner and in each mode, in a session with one corner loaded,
+and the slew at every pin of the tree against the SDC's limit. The measured
+figures and the runs that gave them are in the run records.
+
+``ring_clk`` serves only the ring node at the west end, and the tree builder
+makes its whole tree.
 
 Scan chains
 -----------

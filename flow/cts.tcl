@@ -134,22 +134,24 @@ foreach iterm [sinks $clock_net] {
 }
 puts "cts: $cloned_gates clock gates over $gate_cluster registers or [setting GATE_DIAMETER 80] um got $clones copies"
 
-# The spine. The port at the middle of the north edge drives four buffers on
-# the centre line: one for the west, one for the east and two for the engine.
+# The spine. The port at the middle of the north edge drives one buffer beside
+# it, which keeps the port's own net short and drives four buffers on the
+# centre line: one for the west, one for the east and two for the engine.
 # The west and east buffers each drive a repeater 1,000 um out, which drives
 # the tap in its macro group's channel. Each engine buffer drives the taps of
-# two of the engine's four columns. A group tap is three buffers below the
-# port and an engine tap two, which the larger trees of the engine's columns
+# two of the engine's four columns. A group tap is four buffers below the
+# port and an engine tap three, which the larger trees of the engine's columns
 # make up.
 set spine_step [setting SPINE_STEP 1000.0]
 set west_tap_x [expr {($west_group_x0 + $west_group_x1) / 2.0}]
 set east_tap_x [expr {($east_group_x0 + $east_group_x1) / 2.0}]
 set engine_width [expr {$east_group_x0 - $west_group_x1}]
 set spine {
-  clk_spine_west      port   west_root
-  clk_spine_east      port   east_root
-  clk_spine_engine_west port engine_west_root
-  clk_spine_engine_east port engine_east_root
+  clk_spine_entry     port   entry
+  clk_spine_west      clk_spine_entry  west_root
+  clk_spine_east      clk_spine_entry  east_root
+  clk_spine_engine_west clk_spine_entry engine_west_root
+  clk_spine_engine_east clk_spine_entry engine_east_root
   clk_spine_west_1    clk_spine_west   west_step
   clk_spine_east_1    clk_spine_east   east_step
   clk_tap_west        clk_spine_west_1 west_tap
@@ -160,6 +162,7 @@ set spine {
   clk_tap_engine_3    clk_spine_engine_east engine_3
 }
 set places [dict create \
+  entry       [list $centre_x [expr {$core_y1 - 10.0}]] \
   west_root   [list [expr {$centre_x - 20.0}] $centre_y] \
   east_root   [list [expr {$centre_x + 20.0}] $centre_y] \
   west_step   [list [expr {$centre_x - $spine_step}] $centre_y] \
@@ -246,6 +249,10 @@ detailed_placement
 # Propagated clocks: port budgets follow the tree, so read the constraints again
 set ::clock_tree_built 1
 read_constraints
+# test_mode is held at 0 by the functional constraints, and repair_design
+# leaves a net under case analysis alone, so free it while repairing: its net
+# reaches every clock gate and reset bypass
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 proc clock_report {label} {
@@ -266,7 +273,7 @@ if {[setting CTS_TREE_ONLY 0]} { stage_done cts; exit }
 
 # Timing repair with propagated clocks at both corners, then hold with a margin
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [setting SETUP_MARGIN 0.0] -repair_tns 100
+repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN 0.3] -repair_tns 100
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.05] -max_buffer_percent 20
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -9,7 +9,7 @@ NUM_CORES ?= 8
 RTL_FILES := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv rtl/sky130/*.sv)))
 IHP_RTL_FILES := $(sort $(wildcard rtl/*.sv rtl/ihp/*.sv))
 
-.PHONY: synth ihp-synth floorplan pdn place repair images ci-place check-floorplan kit-views
+.PHONY: synth ihp-synth floorplan pdn place repair cts grt droute eco finish gds images utilization ci-place check-floorplan kit-views
 FORCE:
 
 # Rewrite a stamp only when the content of its inputs or the settings it is
@@ -76,7 +76,7 @@ SIGNAL_LAYERS ?= met1-met4
 MET5_STRAPS ?= 7
 MET5_STRAP_WIDTH ?= 8.0
 SCAN_CHAINS ?= 8
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= 0.50
 CELL_PAD ?= 1
 SETUP_MARGIN ?= 0.0
 STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) CCIC_KIT=$(CCIC_KIT) CORE_UTILIZATION=$(CORE_UTILIZATION) \
@@ -84,7 +84,10 @@ STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) CCIC_KIT=$(CCIC_KIT) CORE_UTILIZATION=$(COR
   MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_HALO=$(MACRO_HALO) END_WIDTH=$(END_WIDTH) \
   CHANNEL_MOUTH=$(CHANNEL_MOUTH) SIGNAL_LAYERS=$(SIGNAL_LAYERS) MET5_STRAPS=$(MET5_STRAPS) \
   MET5_STRAP_WIDTH=$(MET5_STRAP_WIDTH) SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY) \
-  CELL_PAD=$(CELL_PAD) SETUP_MARGIN=$(SETUP_MARGIN)
+  CELL_PAD=$(CELL_PAD) SETUP_MARGIN=$(SETUP_MARGIN) \
+  SPINE_STEP=$(SPINE_STEP) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) GATE_CLUSTER=$(GATE_CLUSTER) GATE_DIAMETER=$(GATE_DIAMETER) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) \
+  GRT_ADJUST_MET4=$(GRT_ADJUST_MET4) DROUTE_END_ITER=$(DROUTE_END_ITER)
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_WIDTH) $(DIE_MARGIN) $(MACRO_COLUMN_GAP) $(MACRO_CHANNEL) $(MACRO_HALO) $(END_WIDTH) $(CHANNEL_MOUTH)
 PDN_SETTINGS = $(MET5_STRAPS) $(MET5_STRAP_WIDTH)
 PLACE_SETTINGS = $(SIGNAL_LAYERS) $(SCAN_CHAINS) $(PLACE_DENSITY) $(CELL_PAD)
@@ -117,6 +120,65 @@ $(FLOW_BUILD)/sums/repair.sum: $(FLOW_BUILD)/3_place.odb flow/repair.tcl flow/se
 $(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/sums/repair.sum
 	$(call run_stage,repair)
 
+# Clock tree and timing repair with propagated clocks
+SPINE_STEP ?= 1000
+CTS_CLUSTER_SIZE ?= 30
+CTS_CLUSTER_DIAMETER ?= 80
+GATE_CLUSTER ?= 16
+GATE_DIAMETER ?= 80
+HOLD_MARGIN ?= 0.05
+CTS_SETUP_MARGIN ?= 0.3
+CTS_SETTINGS = $(SPINE_STEP) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(GATE_CLUSTER) $(GATE_DIAMETER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN)
+cts: $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/sums/cts.sum: $(FLOW_BUILD)/4_repair.odb flow/cts.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(CTS_SETTINGS))
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/sums/cts.sum
+	$(call run_stage,cts)
+
+# Global routing with repair and antennas, then detailed routing and the final views
+GRT_ADJUST_MET1 ?= 0.35
+GRT_ADJUST_MET2 ?= 0.30
+GRT_ADJUST_MET3 ?= 0.10
+GRT_ADJUST_MET4 ?= 0.10
+DROUTE_END_ITER ?= 64
+GRT_SETTINGS = $(GRT_ADJUST_MET1) $(GRT_ADJUST_MET2) $(GRT_ADJUST_MET3) $(GRT_ADJUST_MET4) $(SETUP_MARGIN) $(HOLD_MARGIN)
+grt: $(FLOW_BUILD)/6_grt.odb
+$(FLOW_BUILD)/sums/grt.sum: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(GRT_SETTINGS))
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/sums/grt.sum
+	$(call run_stage,grt)
+
+droute: $(FLOW_BUILD)/7_route.odb
+$(FLOW_BUILD)/sums/droute.sum: $(FLOW_BUILD)/6_grt.odb flow/droute.tcl flow/setup.tcl FORCE
+	$(call content_sum,$(DROUTE_END_ITER))
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/sums/droute.sum
+	$(call run_stage,droute)
+
+# ECO on the routed database, from parasitics extracted in a session of their own
+eco: $(FLOW_BUILD)/8_eco.odb
+$(FLOW_BUILD)/sums/eco.sum: $(FLOW_BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(HOLD_MARGIN) $(DROUTE_END_ITER))
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/sums/eco.sum
+	$(call run_stage,extract)
+	$(call run_stage,eco)
+
+finish: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/sums/finish.sum: $(FLOW_BUILD)/8_eco.odb flow/finish.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/sums/finish.sum
+	$(call run_stage,finish)
+
+# GDS: the final DEF's wiring with the kit's cell layouts
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+gds: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
+	klayout -zz -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(IMAGE_LEFS)" -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" \
+	  -rd top=ccic -rd out=$(FLOW_BUILD)/final_new.gds -r flow/stream.py >$(FLOW_BUILD)/logs/stream.log 2>&1 || (tail -n 20 $(FLOW_BUILD)/logs/stream.log; exit 1)
+	@grep '^stream:' $(FLOW_BUILD)/logs/stream.log
+	mv $(FLOW_BUILD)/final_new.gds $@
+
 # Pictures of the floorplan and the placement
 images: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placement.png
 IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CCIC_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -145,3 +207,14 @@ check-floorplan:
 	@mkdir -p $(FLOW_BUILD)/logs
 	@CHECK_DB=$(CHECK_DB) $(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl >$(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+# Utilization as the plan defines it, at the floorplan and on the final layout
+utilization:
+	@for stage in 1_floorplan final; do \
+	  [ -f $(FLOW_BUILD)/$$stage.odb ] || { echo "utilization: FAIL no $(FLOW_BUILD)/$$stage.odb"; exit 1; }; \
+	  CHECK_DB=$(FLOW_BUILD)/$$stage.odb CHECK_LABEL=$$stage $(OPENROAD) scripts/utilization.tcl \
+	    >$(FLOW_BUILD)/logs/utilization_$$stage.log 2>&1; status=$$?; \
+	  grep '^utilization:' $(FLOW_BUILD)/logs/utilization_$$stage.log; \
+	  [ $$status -eq 0 ] && grep -q "^utilization: $$stage [0-9.]*%" $(FLOW_BUILD)/logs/utilization_$$stage.log || \
+	    { echo "utilization: FAIL $$stage"; exit 1; }; \
+	done

@@ -6,6 +6,14 @@ read_db $build/3_place.odb
 read_timing_views
 read_constraints
 estimate_parasitics -placement
+# test_mode is held at 0 by the functional constraints, and repair_design
+# leaves a net under case analysis alone, so free it while repairing: its net
+# reaches every clock gate and reset bypass
+unset_case_analysis [get_ports test_mode]
+
+# A buffer at every port
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
 
 # Slew, capacitance and fanout at both corners
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

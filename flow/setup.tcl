@@ -42,6 +42,9 @@ proc read_constraints {} {
   set ::flow_scan_free 1
   read_sdc [setting SDC_FILE constraints/sky130/func.sdc]
   source $platform/setRC.tcl
+  # Probe cells have their output on met5, and the low-power cells need a
+  # second supply, so repair must not use them
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
   set_routing_layers -signal $signal_layers -clock met3-met4
 }
 

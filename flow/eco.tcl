@@ -1,0 +1,111 @@
+# ECO on the routed database: timing repair on extracted parasitics, then
+# placement and routing of what changed only
+
+source flow/setup.tcl
+
+read_db $build/7_route.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+# test_mode is held at 0 by the functional constraints, and repair_design
+# leaves a net under case analysis alone, so free it while repairing: its net
+# reaches every clock gate and reset bypass
+unset_case_analysis [get_ports test_mode]
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Routed parasitics at nominal, extracted in a session of their own, for both corners
+read_spef -corner slow $build/7_route.spef
+read_spef -corner fast $build/7_route.spef
+
+proc timing_line {label} {
+  set misses 0
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    puts [format "eco: %s, %s setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" \
+      $label $corner $wns $tns $hold $hold_tns]
+    if {$wns < 0 || $hold < 0} { incr misses }
+  }
+  return $misses
+}
+set misses [timing_line "routed"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_electrical_before.rpt
+set file [open $reports/8_eco_electrical_before.rpt]
+set electrical [regexp -all -line {VIOLATED} [read $file]]
+close $file
+puts "eco: $electrical electrical violations before the ECO"
+
+if {$misses == 0 && $electrical == 0} {
+  puts "eco: nothing to repair"
+  write_db $build/8_eco.odb
+  stage_done eco
+  exit
+}
+
+# Each instance as it stands, to find afterwards what the repair changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Repair with the fillers out of the way
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.05] -max_buffer_percent 5
+
+# Legalise the new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y master status
+    if {$master eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      continue
+    }
+  }
+  lappend changed $inst
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Reroute every net on a changed cell
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc $reports/8_eco_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] -or_seed 42 -verbose 1
+
+# Fill again
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/8_eco.odb
+stage_done eco
