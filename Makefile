@@ -7,7 +7,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
 
 all: ci
 
@@ -52,6 +52,12 @@ four-state: $(FLOW_BUILD)/synth.v
 # Scan shift through every chain of the placed design
 scan-shift: $(FLOW_BUILD)/4_repair.odb
 	bash scripts/scan_shift.sh $(FLOW_BUILD)/4_repair.odb
+
+# Workload on the IHP and sky130 netlists; the script fails on a missing netlist
+NETLIST_IHP ?= $(IHP_BUILD)/synth.v
+NETLIST_SKY130 ?= $(FLOW_BUILD)/final.v
+netlist-match:
+	bash scripts/netlist_match.sh $(NETLIST_IHP) $(NETLIST_SKY130)
 
 # Clock insertion delay and clock-path slew on the final layout
 insertion-delay: $(FLOW_BUILD)/final.odb

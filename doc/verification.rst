@@ -100,6 +100,38 @@ broken rules (see the Sequencer protocol page). ``tests/model/test_model.py``
 checks the model itself and fails on a wrong group formula or a truncating
 diagonal code.
 
-Not yet run: gate-level simulation, the scan shift simulation through every
-chain, the four-state Icarus simulation, and the workload on the IHP and
-sky130 netlists.
+Netlist checks
+--------------
+
+.. list-table:: Own checks on netlists
+   :header-rows: 1
+
+   * - Command
+     - What it runs
+   * - ``make four-state``
+     - Icarus with the kit's cell models, every flop starting unknown: no
+       control output is unknown after reset, and ``in_ready`` rises
+   * - ``make scan-shift``
+     - a pattern shifted through each of the eight chains of a placed
+       database, with a 0 in every reset-synchroniser stage
+   * - ``make netlist-match``
+     - the sustained workload (11,254 carriers, about 158,900 cycles) on the
+       IHP reference netlist and on the sky130 final netlist; both output
+       streams must equal ``tests/cases/workload/out.hex`` and each other
+   * - ``make insertion-delay``
+     - clock insertion delay at every sink and clock-path slew, at each
+       corner and in each mode
+
+``make netlist-match`` runs both netlists in Verilator, two-state and with
+zero delay, with cell models that Yosys writes from each kit's typical
+Liberty, hand-written models of the clock gates and tap cells, and
+cycle-level models of both SRAMs that follow the kit models' timing (the
+sky130 macro's data turns unknown after the next rising edge). Registers
+without reset and the RAMs start random. Icarus is too slow for the whole
+workload (about 45 cycles a second), so the first 100 carriers of each
+netlist also run in Icarus with the kit's own models and four-state values,
+which checks the Verilator models against the kit's. Unknown values are only
+checked in that part.
+
+The bench itself on the synthesized and final netlists is the sign-off's
+``gatesim`` check.
