@@ -27,8 +27,8 @@ global_connect
 check_placement -verbose
 
 set_thread_count [setting ROUTE_THREADS 8]
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $reports/7_route_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] \
+set_routing_layers -signal met1-met4 -clock met3-met4
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] \
   -or_seed 42 -verbose 1
 
 # Markers left by the router, one "violation type" entry each in its report

@@ -11,6 +11,8 @@ read_constraints
 # leaves a net under case analysis alone, so free it while repairing: its net
 # reaches every clock gate and reset bypass
 unset_case_analysis [get_ports test_mode]
+# It is static within every mode, so its paths are not timed here
+set_false_path -from [get_ports test_mode]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -98,8 +100,8 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $reports/8_eco_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] -or_seed 42 -verbose 1
+set_routing_layers -signal met1-met4 -clock met3-met4
+detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] -or_seed 42 -verbose 1
 
 # Fill again
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \

@@ -10,6 +10,8 @@ read_constraints
 # leaves a net under case analysis alone, so free it while repairing: its net
 # reaches every clock gate and reset bypass
 unset_case_analysis [get_ports test_mode]
+# It is static within every mode, so its paths are not timed here
+set_false_path -from [get_ports test_mode]
 
 # Room kept on each layer for the detailed router: met1 is the cells' own
 # layer and met2 takes their pin access, so those two keep the most

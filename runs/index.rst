@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run that decided something, in order. Slack is at ss (1.60 V, 100 C)
-in ``func`` with ideal clocks, uncertainty and 5% derates, as the repair stage
-reports it; hold is at ff. Overflow is the global placer's final overflow.
-Routing, DRC and the sign-off run have not been reached yet, so those columns
-are empty. Area is the standard-cell area as placed.
+in ``func`` with uncertainty and 5% derates, as the last stage reached
+reports it: with ideal clocks up to the repair stage, with propagated clocks
+from the clock tree on, on routed estimates at global routing; hold is at ff.
+Overflow is the global placer's final overflow up to the repair stage and
+the global router's overflowing edges from then on. Area is the
+standard-cell area as placed.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +89,80 @@ are empty. Area is the standard-cell area as placed.
      -
      - 2.534 incl. macros
      - :doc:`synthesis-first`
+   * - synth-2
+     - c819112
+     - synthesis
+     - 79,804 (76,021)
+     -
+     -
+     -
+     -
+     -
+     - 0.515
+     - :doc:`clock-tree-first`
+   * - place-5
+     - c819112
+     - placement, repair (density 0.60)
+     - 79,804
+     - -0.114
+     - -1.57
+     - +0.009
+     -
+     -
+     - 49% util.
+     - :doc:`clock-tree-first`
+   * - cts-1
+     - c819112
+     - clock tree on place-5
+     -
+     - -0.056
+     - -0.07
+     - +0.046
+     - 329 (grt trial)
+     -
+     -
+     - :doc:`clock-tree-first`
+   * - ihp-synth-2
+     - c819112
+     - synthesis (IHP)
+     - 145,236 (71,937)
+     -
+     -
+     -
+     -
+     -
+     - 2.379 incl. macros
+     - :doc:`clock-tree-first`
+   * - place-6
+     - ddbc8ef + tree
+     - placement, repair (density 0.50, port buffers)
+     - 79,804
+     - -0.385
+     - -146.51
+     - +0.120
+     -
+     -
+     - 49% util.
+     - :doc:`routing-first`
+   * - cts-3
+     - ddbc8ef + tree
+     - clock tree on place-6
+     -
+     - -0.655
+     - -279.77
+     - +0.041
+     -
+     -
+     -
+     - :doc:`routing-first`
+   * - grt-1
+     - ddbc8ef + tree
+     - global routing on cts-3
+     -
+     - -1.344
+     - -678.23
+     - +0.013
+     - 0
+     -
+     - 51% util.
+     - :doc:`routing-first`
