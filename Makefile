@@ -66,12 +66,15 @@ insertion-delay: $(FLOW_BUILD)/final.odb
 # Whole sign-off: every stage to GDS, the sign-off command on both builds and
 # the project's own scripts. Every part runs even when an earlier one misses;
 # the target fails if any did.
+# The IHP build is a synthesis reference with no layout, so only the checks of
+# the RTL and the synthesized netlist apply to it
+IHP_CHECKS = lock,design,bench,coverage,mutants,size,goals
 OWN_CHECKS = four_state scan_shift insertion_delay utilization netlist_match check_kit_files
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb $(IHP_BUILD)/synth.v
 	@mkdir -p build/signoff && rm -f build/signoff/own_checks.txt
 	@status=0; \
 	signoff run signoff/ccic.toml -j $(THREADS) --out build/signoff/ccic || status=1; \
-	signoff run signoff/ccic_ihp.toml -j $(THREADS) --out build/signoff/ccic_ihp || status=1; \
+	signoff run signoff/ccic_ihp.toml -j $(THREADS) --only $(IHP_CHECKS) --out build/signoff/ccic_ihp || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  case $$check in \
 	    four_state) command="bash scripts/four_state.sh $(FLOW_BUILD)/final.v" ;; \

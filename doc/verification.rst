@@ -67,28 +67,33 @@ Coverage and mutants
      - Result
    * - Lines
      - 90%
-     - 97.85%
+     - 97.87%
    * - Branches
      - 90%
-     - 93.8%
+     - 93.9%
    * - Mutants, all modules
      - 26 of 30
-     - 29 of 30
+     - 28 of 30
    * - Mutants, control logic
      - 14 of 20
      - 18 of 20
 
-These come from ``signoff run signoff/ccic.toml --only
-design,bench,coverage,mutants`` on commit 7a6d8b0. Three mutants survive, and
-no test was found for them:
+These come from ``signoff run signoff/ccic_ihp.toml`` on commit b296ea1
+(RTL of c819112); the sky130 build's RTL differs only in its two wrappers.
+Four mutants survive, and no test was found for them:
 
+- ``ccic_state_regs.sv`` line 72: bit 4 of the constant offset of one
+  32-bit part of the direct state word inverted, so that the part is read 16
+  bits off. It appeared with the copies of ``issue_slot`` (c819112). That no
+  run notices it suggests that no run reads that part of the direct word in
+  a way that reaches an output, which is not yet understood.
 - ``ccic_combiner.sv`` line 80: a stuck bit in ``stored < 0`` where only the
   sign bit decides. The sign-off proof of equivalence timed out.
 - ``in_window`` in the sequencer, which keeps register 1 in the prediction
   window. Demand fetch makes up for the lost prefetch within the slot in
   every pattern that was worked through, so neither values nor timing
   change.
-- A write-enable term at ``ccic_engine.sv`` line 219 on the fixed schedule,
+- A write-enable term at ``ccic_engine.sv`` line 220 on the fixed schedule,
   which no random or directed carrier has shown to matter.
 
 Other checks
