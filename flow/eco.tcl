@@ -116,7 +116,8 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 
-# Fill before routing, as in the routing stage
+# Fill before routing, as in the routing stage, which has no padding set
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -183,12 +183,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
 	mv $(FLOW_BUILD)/final_new.gds $@
 
 # Pictures of the floorplan and the placement
-images: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placement.png
+images: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placement.png $(FLOW_BUILD)/routed.png
 IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CCIC_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
 	echo "read_db $<; write_def $@" | $(OPENROAD) >/dev/null
 $(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/2_pdn.def flow/images.py
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/images.py
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.odb flow/images.py
+	IMAGE_KIND=routed IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/images.py
 $(FLOW_BUILD)/placement.png: $(FLOW_BUILD)/4_repair.def flow/images.py
 	IMAGE_KIND=placement IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/images.py
 

@@ -6,7 +6,9 @@ import klayout.lay as lay
 def_path = os.environ["IMAGE_DEF"]
 png_path = os.environ["IMAGE_PNG"]
 lefs = os.environ["IMAGE_LEFS"].split()
-placement = os.environ.get("IMAGE_KIND", "floorplan") == "placement"
+kind = os.environ.get("IMAGE_KIND", "floorplan")
+placement = kind in ("placement", "routed")
+routed = kind == "routed"
 
 # Read the DEF with the technology, cell and SRAM LEFs
 options = db.LoadLayoutOptions()
@@ -30,7 +32,8 @@ print(f"images: {top.name}, {top.bbox().width() * layout.dbu:.0f} x {top.bbox().
 
 # Leave the tap cells out of a placement picture, so that density shows
 if placement:
-    taps = [cell.cell_index() for cell in layout.each_cell() if "tapvpwrvgnd" in cell.name]
+    hidden = ("tapvpwrvgnd", "__fill_", "__decap_")
+    taps = [cell.cell_index() for cell in layout.each_cell() if any(name in cell.name for name in hidden)]
     for instance in list(top.each_inst()):
         if instance.cell_index in taps:
             instance.delete()
@@ -41,7 +44,10 @@ view.max_hier()
 view.set_config("cell-box-visible", "false")
 
 # Macros and cells as outlines, blockages, pins and the upper metals
-if placement:
+if routed:
+    shown = {"OUTLINE": ("#a0a0a0", 1), "met1": ("#3050b0", 0), "met2": ("#30a030", 0),
+             "met3": ("#e08000", 0), "met4": ("#9030c0", 0), "met5": ("#c03030", 1)}
+elif placement:
     shown = {"OUTLINE": ("#3050b0", 0), "met5": ("#c03030", 1)}
 else:
     shown = {"OUTLINE": ("#3050b0", 1), "PLACEMENT_BLK": ("#e0a000", 9), "met2": ("#202020", 0),
