@@ -166,3 +166,25 @@ standard-cell area as placed.
      -
      - 51% util.
      - :doc:`routing-first`
+   * - droute-1
+     - 1ef322a
+     - detailed routing of grt-1
+     -
+     - -1.012
+     - -296.44
+     - -0.002
+     -
+     - 0 markers
+     -
+     - :doc:`routing-first`
+   * - eco-1
+     - ff2450b
+     - ECO, second route, finishing, sign-off run
+     - 113,526 placed
+     - -3.472
+     - -509.7
+     - +0.028
+     - 0
+     - DRC and LVS clean; antenna 138 nets
+     - 51.29% util.
+     - :doc:`routing-first`

@@ -9,36 +9,45 @@ sky130 (sky130hd) second source of a design that shipped on IHP SG13G2; the
 IHP reference is synthesized from the same RTL. The core runs at 81.27 MHz
 and takes one carrier every 14 cycles.
 
-![Placement of ccic, run place-4](doc/images/placement.png)
+![Routed layout of ccic, run eco-1](doc/images/routed.png)
 
-The picture shows run place-4 (commit d1d29dd): the engine in the middle,
-the two 2 x 2 groups of SRAMs with the capture registers in the channel
-between their rows, and the met5 straps in red.
+The picture shows the routed layout of run eco-1 (commit ff2450b): the
+engine in the middle with most of the met2 (green) and met3 (orange)
+wiring, the two 2 x 2 groups of SRAMs (purple, their met4 pins and
+obstructions) with the capture and write registers in the channel between
+their rows, and the met5 straps in red. Fill and decap cells are left out of
+the picture.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/index.rst` lists
-every run. The design is **not signed off**: routing, the clock tree and the
-sign-off run have not been reached.
+every run. The design is **not signed off**: the first whole sign-off run
+(`make signoff` on eco-1) ends in SIGNOFF FAIL, with every miss listed in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.304 ns, placed WNS no worse than -0.6 ns | WNS -0.131 ns, TNS -1.45 ns (placed, ideal clocks) | place-4, d1d29dd |
-| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | bench `workload`, d1d29dd |
-| Standard cells | about 37,000 (ceiling 74,000) | 78,960 (75,259 logic) | synthesis of place-4, d1d29dd |
-| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan, 6fa447b |
-| Bit-exact to the reference model | every output | every case, RTL of both kits | bench, d1d29dd |
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS -3.47 ns, 1,088 of 17,595 endpoints, TNS -509.7 ns (sign-off, extracted) | eco-1, ff2450b |
+| Hold | no violation at any corner | met at every corner and mode (sign-off); +0.044 ns at ff in the flow | eco-1, ff2450b |
+| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | bench `workload`, c819112 |
+| Standard cells | about 37,000 planned; sign-off allows 1.5 x 74,000 synthesized | 79,804 synthesized (76,021 logic); 113,526 placed, fill, decap and taps aside | synth-2, c819112; eco-1 |
+| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan |
+| Bit-exact to the reference model | every output | every case, RTL of both kits | bench, c819112 |
+| IHP and sky130 netlists bit-identical | whole workload | `netlist_match: PASS`, 11,254 carriers, IHP synthesized against sky130 final | `make netlist-match`, eco-1 |
 | Accuracy against floating-point MVDR | within 0.5 dB, 0 to 40 dB | within 0.02 dB | `model/ccic_accuracy.py`, 74c72b4 |
-| Starting utilization | 46% | 46% at the floorplan, 49% placed | place-4, d1d29dd |
-| Port budgets, uncertainty, derates | the specification's | set in the SDC; `signoff --early` passes on the placed design | CI trial, c797fac |
-| Clock insertion delay | at most 3.5 ns at ss | not measured (no clock tree yet) | |
-| Hold at ff | no violation | +0.010 ns (ideal clocks) | place-4, d1d29dd |
-| Static IR drop | at most 3% a rail | not measured | |
-| No control output unknown after reset | four-state simulation | `four_state: PASS`, `in_ready` rises 507 cycles after `rst_n` | `make four-state`, netlist of d1d29dd |
-| Scan shift through every chain, 0 in every synchroniser stage | all eight chains | `scan_shift: PASS` (1103 x 6, 1104, 262 flops) | `make scan-shift`, place-4 database |
-| IHP and sky130 netlists bit-identical | whole workload | not measured (the RTL of both kits is) | |
-| IHP reference synthesis | | 139,050 cells (69,244 logic, 69,800 buffers) | ihp-synth-1, 6fa447b |
-| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 5 kit files each, 22 shared (design files) | `scripts/check_kit_files.py`, CI |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, 51.29% on the final layout | `make utilization`, eco-1 |
+| Clock insertion delay | at most 3.5 ns at ss | 3.956 ns at ss, 2.284 ns at tt, 1.580 ns at ff; clock-tree slew at most 0.509 ns | `make insertion-delay`, eco-1 |
+| Clock-pin slew at tt | at most 150 ps | 285 ps, 730 of 7,998 pins over | sign-off, eco-1 |
+| Routing | no router marker, open or short, met1 to met4 | passes (sign-off `routing`) | eco-1, ff2450b |
+| Antennas | none | 138 nets on met3 | sign-off, eco-1 |
+| DRC | the kit's deck clean | passes (sign-off `drc`, density not checked) | eco-1, ff2450b |
+| LVS | clean | passes (sign-off `lvs`) | eco-1, ff2450b |
+| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.48% (23.7 mV) | sign-off `ir`, eco-1 |
+| Power at ss on the workload | | 130.0 mW, of which the SRAMs 66.1 mW (6 mW each as specified, plus Liberty) | sign-off `power`, eco-1 |
+| Proof of the final netlist | against the synthesized netlist and the RTL | equal to the synthesized netlist; against the RTL 658 registers differ | sign-off `equiv`, `rtl`, eco-1 |
+| No control output unknown after reset | four-state simulation | `four_state: PASS` on the final netlist | `make four-state` on `final.v`, eco-1 |
+| Scan shift through every chain, 0 in every synchroniser stage | all eight chains | `scan_shift: PASS` on the final database (1105 x 6, 1106, 262 flops) | `scan_shift.sh final.odb`, eco-1 |
+| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 5 kit files each, 22 shared | `scripts/check_kit_files.py`, eco-1 |
 
 ## What is closed and what is open
 
@@ -47,25 +56,38 @@ Closed:
 - The specification, interface, reference model and test cases, the Murphi
   models of the sequencer protocol and the engine pipeline (both pass).
 - The full-size RTL of every unit, and the testbench's twelve runs on the RTL
-  of both kits, bit-exact against the model.
-- Constraints by mode for both kits, synthesis for both kits, the team's
-  floorplan, power-grid and placement stages with scan chains.
+  of both kits, bit-exact against the model; coverage 97.9% of lines and
+  93.9% of branches, mutants 28 of 30 and 18 of 20.
+- Constraints by mode for both kits, synthesis for both kits, and the team's
+  stages from floorplan to GDS: power grid, placement with scan chains, the
+  designed clock spine, global and detailed routing, ECO and finishing.
+- The project's own scripts: scan shift, four-state, insertion delay and
+  clock-path slew, utilization, the workload on both netlists, and the kit
+  file check.
 
-Open (the misses that have a figure or a missing script are rows of
-`signoff/pending`):
+Open (each miss is a row of `signoff/pending`, with its figure and cause):
 
-- Placed timing meets the -0.6 ns bar at -0.131 ns (place-4) but is not yet
-  met; the worst paths start at the sequencer's `issue_slot` fan-out.
-- The cell count is 2.1 times the planned 37,000 (`runs/synthesis-first.rst`).
-- Clock tree, routing, GDS, the whole sign-off run, IR drop, the gate-level
-  comparison of the
-  IHP and sky130 netlists, and the hand-off views are not built yet.
+- Setup at ss misses by 3.47 ns after the ECO, whose second route undid its
+  repair; before that route the ECO had reached -0.040 ns on routed
+  estimates. The ECO must repair after its route (`runs/routing-first.rst`).
+- Slew and capacitance limits (1,161 pins at ss), the clock-pin slew at tt
+  (285 ps against 150), antennas (138 nets) and the insertion delay (3.956 ns
+  against 3.5) miss.
+- The sign-off's proof of the final netlist against the RTL finds 658
+  registers of lanes 2 and 3 whose next states differ; the bench on the
+  final netlist and the workload on both netlists pass, and the cause is not
+  found yet.
+- The cell count is 2.2 times the planned 37,000 (`runs/synthesis-first.rst`).
+- The RTL is not frozen: the full pass calls for changes to the engine's
+  longest paths (the combiner's output shift from `cfg_out_shift`, the
+  reciprocal's digit stages and the factor update).
+- The hand-off views (LEF, Liberty for each corner, SDC) are not written.
 - The canceller trains P on carriers that contain the wanted signal, so with
   imperfect channel estimates it loses against plain maximal-ratio combining
   when the interference is weak (`doc/accuracy.rst`).
 - Off-diagonal values saturate at +-4 without being counted.
-- The placement stage leaves the RTL's tie-low nets of `scan_out` in the
-  database, so a netlist written from it drives each `scan_out` bit twice.
+- Four mutants survive with no test yet, one of them new in the direct state
+  read (`doc/verification.rst`).
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -85,18 +107,37 @@ unconnected supplies), runs `signoff run --early` on the placed `ccic` and on
 the synthesized `ccic_ihp`, and holds the placed design to the floorplan and
 scan targets (`scripts/check_floorplan.tcl`).
 
+The whole sign-off, which rebuilds every stage that is out of date and takes
+about three hours from a clean checkout on eight cores:
+
+    make signoff
+
+It runs `signoff run signoff/ccic.toml` (both modes, all three corners), the
+RTL and netlist checks of `signoff/ccic_ihp.toml` (the IHP reference has no
+layout), and the project's own scripts, each of which ends with PASS or FAIL
+(`build/signoff/own_checks.txt`). For the figures above, the sign-off
+command and each of the project's scripts were run one by one, with the same
+commands, on the build of eco-1; the stages to GDS took about two hours and
+the sign-off run 41 minutes.
+
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth`, `make ihp-synth` | ORFS synthesis for each kit, `build/ccic/synth.v`, `build/ccic_ihp/synth.v` |
-| `make floorplan pdn place` | the team's stages, `build/ccic/1_floorplan.odb` to `4_repair.odb` |
-| `make images` | floorplan and placement pictures |
+| `make floorplan pdn place repair` | the team's stages, `build/ccic/1_floorplan.odb` to `4_repair.odb` |
+| `make cts` | the clock spine, gate cloning and local trees, repair with propagated clocks, `5_cts.odb` |
+| `make grt droute` | global routing with repair and antennas (`6_grt.odb`), fill and detailed routing (`7_route.odb`) |
+| `make eco finish gds` | repair on extracted parasitics and a new route (`8_eco.odb`), the final database, DEF, netlist and SPEF, the GDS |
+| `make images` | floorplan, placement and routed pictures |
+| `make four-state` | the four-state Icarus simulation of the synthesized netlist after reset |
+| `make scan-shift` | the scan shift simulation through the eight chains of the placed design |
+| `make netlist-match` | the workload on the IHP and sky130 final netlists, bit for bit |
+| `make insertion-delay` | clock insertion delay and clock-path slew at each corner and mode |
+| `make utilization` | utilization at the floorplan and on the final layout |
 | `make cases` | the test cases from `model/ccic_cases.py` |
 | `make engine-test` | the engine's own bit-exact unit test |
 | `make model` | the Murphi models (outside CI, about five minutes) |
-| `make scan-shift` | the scan shift simulation through the eight chains of the placed design |
-| `make four-state` | the four-state Icarus simulation of the synthesized netlist after reset |
 
 A stage reruns only when the content of its inputs or settings changes.
 Make `build` a link to a folder outside the checkout if you want the results
@@ -106,7 +147,7 @@ kept across checkouts.
 
 The project needs the installed tools: `signoff` (the project's sign-off,
 version 1.6d), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-its built-in slang front end, Verilator 5, KLayout, Python 3 with NumPy, the
+its built-in slang front end, Verilator 5, Icarus Verilog (`four-state`, `netlist-match`), KLayout, Python 3 with NumPy, the
 sky130A and ihp-sg13g2 kits (`$PDK_ROOT`), and rumur for `make model`.
 
 ## Repository
@@ -125,4 +166,4 @@ sky130A and ihp-sg13g2 kits (`$PDK_ROOT`), and rumur for `make model`.
 | `runs/` | the table of runs and a record of each run that decided something |
 
 The figures above are from the commits named in the table; this README was
-last updated after commit ec5ad9f; its CI figures come from a clean-checkout run of c797fac (29 minutes).
+last updated after the sign-off run of eco-1 (commit ff2450b); its CI figures come from a clean-checkout run of c797fac (29 minutes).
