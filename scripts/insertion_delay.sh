@@ -3,6 +3,11 @@
 # clock-path slew at every pin of the tree, at each corner and mode.
 # Usage: scripts/insertion_delay.sh DB [SPEF]. Each corner and mode runs in an
 # OpenROAD session of its own, with one corner loaded.
+#
+# Seen failing on a trial tree of the place-4 database (engine tiles in two
+# rows): "insertion: FAIL clk insertion delay 4.063 ns over 3.500 ns at ss",
+# and, before the SRAMs' tied port-1 clocks were left out, "FAIL 9 clock-tree
+# pins over the slew limit" at 16.6 ns. Each ended with FAIL and exit 1.
 set -u
 db=${1:?database}
 spef=${2:-}

@@ -1,6 +1,8 @@
 # Utilization as the floorplan defines it: standard cells, tap cells and macros
 # over the core area. Fill and decap cells are left out. Settings by
 # environment: CHECK_DB (the database), CHECK_LABEL (a name for the report).
+# Seen failing with a DEF given as CHECK_DB: read_db stops ("database file is
+# not an OpenDB Database") and make utilization reports FAIL.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
