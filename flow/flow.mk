@@ -217,9 +217,9 @@ check-floorplan:
 utilization:
 	@for stage in 1_floorplan final; do \
 	  [ -f $(FLOW_BUILD)/$$stage.odb ] || { echo "utilization: FAIL no $(FLOW_BUILD)/$$stage.odb"; exit 1; }; \
-	  CHECK_DB=$(FLOW_BUILD)/$$stage.odb CHECK_LABEL=$$stage $(OPENROAD) scripts/utilization.tcl \
-	    >$(FLOW_BUILD)/logs/utilization_$$stage.log 2>&1; status=$$?; \
-	  grep '^utilization:' $(FLOW_BUILD)/logs/utilization_$$stage.log; \
+	  if CHECK_DB=$(FLOW_BUILD)/$$stage.odb CHECK_LABEL=$$stage $(OPENROAD) scripts/utilization.tcl \
+	    >$(FLOW_BUILD)/logs/utilization_$$stage.log 2>&1; then status=0; else status=1; fi; \
+	  grep '^utilization:' $(FLOW_BUILD)/logs/utilization_$$stage.log || true; \
 	  [ $$status -eq 0 ] && grep -q "^utilization: $$stage [0-9.]*%" $(FLOW_BUILD)/logs/utilization_$$stage.log || \
 	    { echo "utilization: FAIL $$stage"; exit 1; }; \
 	done

@@ -2,7 +2,7 @@
 # over the core area. Fill and decap cells are left out. Settings by
 # environment: CHECK_DB (the database), CHECK_LABEL (a name for the report).
 # Seen failing with a DEF given as CHECK_DB: read_db stops ("database file is
-# not an OpenDB Database") and make utilization reports FAIL.
+# not an OpenDB Database") and make utilization ends with "utilization: FAIL final".
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
