@@ -25,23 +25,23 @@ area outside the macros, and for a utilization U and core height H
 
    W = (A_cells + A_macros x (1 - t)) / ((U - t) x H)
 
-.. list-table:: Outline from the synthesized netlist
+.. list-table:: Outline from the synthesized netlist of c819112
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells (81,953 after synthesis)
-     - 0.504 mm2
+   * - Standard cells (79,796 after synthesis)
+     - 0.515 mm2
    * - Macros, 8 x 683.10 x 416.54 um
      - 2.276 mm2
-   * - Tap cells, 51,359
-     - 0.064 mm2
-   * - Core, 5,655.70 x 1,093.44 um
-     - 6.184 mm2
+   * - Tap cells, 51,765
+     - 0.065 mm2
+   * - Core, 5,678.24 x 1,093.44 um
+     - 6.209 mm2
    * - Utilization
      - 46.0%
-   * - Die, 5,680.54 x 1,120.64 um
-     - 6.366 mm2
+   * - Die, 5,703.08 x 1,120.64 um
+     - 6.391 mm2
 
 The die extends 12.42 um beyond the core on the west and east sides and
 13.60 um on the north and south sides, which puts the core's corner on the
@@ -89,19 +89,19 @@ wrong way. Macro m holds bits 32m+31 to 32m of the state word.
    * - ``g_macro[4]``
      - east, north
      - R0
-     - 4,091.92, 690.50
+     - 4,114.46, 690.50
    * - ``g_macro[5]``
      - east, north
      - R0
-     - 4,835.02, 690.50
+     - 4,857.56, 690.50
    * - ``g_macro[6]``
      - east, south
      - MX
-     - 4,091.92, 13.60
+     - 4,114.46, 13.60
    * - ``g_macro[7]``
      - east, south
      - MX
-     - 4,835.02, 13.60
+     - 4,857.56, 13.60
 
 Each row is flush with the north or south core edge, because rows narrower
 than 14 um beside a macro get no tap cell. The columns of a group are 60 um
@@ -194,10 +194,10 @@ With met5 at 0.0285 ohm per square, the met5 width for each net is
 
    W = 0.0285 ohm x 59 mA mm / 30 mV = 56 um
 
-which seven straps of 8 um provide. The engine's share is an estimate until
-the first power figure of the placed design replaces it, and the strip is now
-2.83 mm from feed to middle, so you must repeat this derivation with that
-figure.
+which seven straps of 8 um provide. The engine's share was an estimate. On
+the routed layout of eco-1 the sign-off measured 130.0 mW in all (66.1 mW of
+it in the SRAMs) with the strip 2.85 mm from feed to middle, and a static
+drop of 1.48% (23.7 mV), within the 3%.
 
 Clock tree
 ----------
