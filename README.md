@@ -166,4 +166,4 @@ sky130A and ihp-sg13g2 kits (`$PDK_ROOT`), and rumur for `make model`.
 | `runs/` | the table of runs and a record of each run that decided something |
 
 The figures above are from the commits named in the table; this README was
-last updated after the sign-off run of eco-1 (commit ff2450b); its CI figures come from a clean-checkout run of c797fac (29 minutes).
+last updated after the sign-off run of eco-1 (commit ff2450b); its CI figures come from a clean-checkout run of b2ad323 (25 minutes).
