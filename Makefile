@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test model-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test unit-test model-test clean
 
 all: ci
 
@@ -29,6 +29,10 @@ check-kit-files:
 
 engine-test:
 	sh tests/engine/run.sh build/engine
+
+# Unit tests of the ring node and the configuration crossing
+unit-test:
+	sh tests/unit/run.sh
 
 # Protocol models (outside CI)
 model:
@@ -133,7 +137,7 @@ early-ihp: build/ccic_ihp/synth.v
 
 # Checks of every landing. The placement chain takes most of the run, so it
 # comes first and make -j starts it before the rest.
-ci: ci-place early ci-check-floorplan bench engine-test check-cases model-test check-kit-files
+ci: ci-place early ci-check-floorplan bench engine-test unit-test check-cases model-test check-kit-files
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -41,6 +41,7 @@ module ccic
   logic core_rst_n;
   logic ring_port_rst_n;
   logic ring_logic_rst_n;
+  logic ring_up;
 
   // Input stage to sequencer and engine
   logic        head_valid;
@@ -137,6 +138,14 @@ module ccic
     .test_mode    (test_mode),
     .port_reset_n (ring_port_rst_n),
     .logic_reset_n(ring_logic_rst_n)
+  );
+
+  // The ring reset pin as the core sees it, so that the configuration crossing takes no set
+  // from a ring node whose reset has not yet acted (in shift the pin is held inactive)
+  ccic_sync u_ring_reset_seen (
+    .clk     (clk),
+    .async_in(ring_rst_n),
+    .sync_out(ring_up)
   );
 
   // Carrier path
@@ -343,6 +352,7 @@ module ccic
     .transfer_busy       (transfer_busy),
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .ring_up             (ring_up),
     .set_valid           (set_valid),
     .set_data            (set_data)
   );

@@ -17,6 +17,7 @@ module ccic_config_cdc
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_up,
   output logic        set_valid,
   output config_set_t set_data
 );
@@ -96,7 +97,11 @@ module ccic_config_cdc
     .sync_out(request_synced)
   );
 
-  assign take = request_synced & ~acknowledge;
+  // Take no set while the ring reset pin is seen low on clk: before the ring node's own
+  // reset has acted, its side of the crossing holds the state it powered up in. A request
+  // in that time is still acknowledged, so the handshake ends, but the core keeps asking
+  // (want) and takes the set that the reset ring node sends afterwards.
+  assign take = request_synced & ~acknowledge & ring_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

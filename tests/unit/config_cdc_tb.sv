@@ -20,6 +20,7 @@ module config_cdc_tb;
   logic        core_rst_n;
   logic        ring_port_rst_n;
   logic        ring_logic_rst_n;
+  logic        ring_up;
   int          failures = 0;
   int          sets = 0;
   config_set_t last_set;
@@ -43,6 +44,13 @@ module config_cdc_tb;
     .logic_reset_n(ring_logic_rst_n)
   );
 
+  // The ring reset pin as the core sees it, as in the block
+  ccic_sync u_ring_reset_seen (
+    .clk     (clk),
+    .async_in(ring_rst_n),
+    .sync_out(ring_up)
+  );
+
   ccic_config_cdc dut (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_logic_rst_n),
@@ -56,6 +64,7 @@ module config_cdc_tb;
     .transfer_busy       (transfer_busy),
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .ring_up             (ring_up),
     .set_valid           (set_valid),
     .set_data            (set_data)
   );
