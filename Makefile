@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test unit-test model-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test unit-test cold-start-sweep model-test clean
 
 all: ci
 
@@ -46,6 +46,13 @@ bench: bench-ccic bench-ihp
 
 bench-ccic:
 	signoff run signoff/ccic.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ccic.bench
+
+# Cold starts of the four reset runs over 200 random start states each, on
+# the bench binary that the sign-off's bench check built
+cold-start-sweep: bench-ccic
+	for test in ring core_reset ring_reset both_resets; do \
+	  tests/resets/cold_start_sweep.sh build/signoff/ccic.bench/bench/obj/bench 1 200 $$test; \
+	done
 
 bench-ihp:
 	signoff run signoff/ccic_ihp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ccic_ihp.bench
@@ -137,7 +144,7 @@ early-ihp: build/ccic_ihp/synth.v
 
 # Checks of every landing. The placement chain takes most of the run, so it
 # comes first and make -j starts it before the rest.
-ci: ci-place early ci-check-floorplan bench engine-test unit-test check-cases model-test check-kit-files
+ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test unit-test check-cases model-test check-kit-files
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

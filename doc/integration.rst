@@ -53,10 +53,9 @@ Bring-up
 
 After power-up, hold ``rst_n`` low for at least 8 cycles of ``clk`` and
 ``ring_rst_n`` low for at least 8 cycles of ``ring_clk``, with both clocks
-running. When you assert both together, as at power-up, keep ``rst_n`` low
-until ``ring_rst_n`` has been low for at least 4 cycles of ``ring_clk``:
-the block does not yet order the two resets itself, and a core that leaves
-reset first can take the ring side's powered-up state as its first set.
+running. The two resets need no order: both may be released together at
+their minimum lengths, since the core takes no configuration set while it
+sees ``ring_rst_n`` low.
 After ``ring_rst_n`` rises, keep ``ring_in_valid`` low for a quiet time of
 4 cycles of ``ring_clk``. A frame that starts in the next cycle is taken.
 These are the specification's limits (Interface, section Resets).

@@ -349,16 +349,15 @@ directly.
        carriers. A set that was crossing when the reset came arrives whole
        or not at all.
 
-When both resets are asserted together, as at power-up, ``rst_n`` must stay
-low until ``ring_rst_n`` has been low for at least 4 cycles of ``ring_clk``.
-The ring node's reset takes effect on the fourth edge, and until then the
+The two resets need no order. Both may be asserted and released together at
+their minimum lengths, as at power-up. The ring node's reset takes effect on
+the fourth ``ring_clk`` edge after ``ring_rst_n`` falls, and until then the
 ring side of the configuration crossing holds whatever state it powered up
-in. A core released earlier asks for the committed set at once and can take
-that state as its first set, and every output is then wrong until the next
-commit. The testbench's cold start of the ``ring`` run, with both resets at
-their minimum lengths from a random start state, shows this for 16 of 200
-start states, and the run fails for seed 4. The block does not yet enforce
-the order itself, so it is a requirement on the reset controller.
+in. The core therefore samples ``ring_rst_n`` on ``clk`` through a two-flop
+synchroniser, and takes no set while it sees the pin low: a request in that
+time is acknowledged, so the handshake ends, but not taken, and the core keeps
+asking until the reset ring node sends its committed set. A core reset alone
+is not affected, and a ring reset alone still leaves the core's copy as it is.
 
 After ``ring_rst_n`` rises, ``ring_in_valid`` must stay low for a quiet time
 of 4 cycles of ``ring_clk``. A frame that starts in the cycle after the quiet

@@ -68,10 +68,8 @@ again with it whenever the model changes (``--check`` compares).
        clamps, h = 0, a dead branch, ``LAMBDA`` written as 0, saturated and
        tiny inputs, and the ``CLAMPS`` count
 
-With the RTL of commit 664685b and the testbench of this change, eleven of
-the twelve runs pass on the RTL of both kits (and on sky130 again at commit
-7884ffd), and the ``ring`` run fails at
-its cold start (see the open miss below). The twelve runs take 14.7 s of
+With the RTL of commit ee73d5a all twelve runs pass on the RTL of both kits
+(``signoff run --only lock,design,bench``, 16 of 16 items for each kit). The twelve runs take 14.7 s of
 simulation together, the longest (``workload``) 3.3 s. These figures come
 from ``signoff run signoff/ccic.toml --only lock,design,bench`` and from the
 same checks of ``signoff/ccic_ihp.toml`` on a copy of the project whose
@@ -168,48 +166,48 @@ refers inside ``dut``. The RTL's assertions are held off with
 ``$assertoff`` until the synchronised reset reaches the core logic, because
 until then they see the random state.
 
-Open miss: cold start with both resets at their minimum lengths
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cold start with both resets at their minimum lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cold start of the ``ring`` run (start state ``+verilator+seed+4``)
-fails, and the run stays in the bench as a listed miss:
+The cold start of the ``ring`` run (start state ``+verilator+seed+4``) failed
+on the RTL of commit 664685b to 2460d6e, with the first ten outputs wrong:
 
 .. code-block:: text
 
    ERROR 6711.8 ns: short output 0: got first 1 index 0 weight 0000 carrier 0000000,
                     expected first 1 index 0 weight d05c carrier 005ca9c
-   BENCH FAIL: short output 0: got first 1 index 0 weight 0000 carrier 0000000, ...
 
-The first ten outputs differ from the model (the testbench stops at ten
-errors), because the core runs with a set that was never committed. Until ``ring_rst_n`` reaches the ring logic,
-three ``ring_clk`` edges after the pin falls (about 130 ns here), the ring
-side of the configuration crossing runs from its random state. In this start
-state it raises ``request`` at 80 ns with a random payload. ``rst_n`` at its
-minimum length releases the core at 98 ns, the core's logic leaves reset at
-141 ns, sees the request, and takes the payload as its first set. Because it
-has taken a set, it never asks for the committed one, and the ring reset
-clears the request only at 178 ns. Of 200 start states of the same run on
-the RTL of commit 664685b (``+verilator+seed+1`` to ``+verilator+seed+200``),
-16 fail at the first output and 184 pass. Traces of five of the 16 show the
-same take of a request that the ring reset had not yet cleared. The other three cold starts of the bench (start states 1, 2 and 3)
-pass.
+Until ``ring_rst_n`` reaches the ring logic, three ``ring_clk`` edges after
+the pin falls (about 130 ns here), the ring side of the configuration
+crossing runs from its random state. In that start state it raised
+``request`` at 80 ns with a random payload; ``rst_n`` at its minimum length
+released the core's logic at 141 ns, and the core took the payload as its
+first set and never asked for the committed one. The ring reset cleared the
+request only at 178 ns.
 
-The interface page gives each reset's minimum length on its own clock and
-says nothing about their order, so the gap is in the specification or in the
-crossing. Either holding ``rst_n`` low until the ring reset has cleared the
-crossing's request (at least 4 ``ring_clk`` cycles after ``ring_rst_n``
-falls, plus the core's two synchroniser cycles), or letting the core take a
-set only after it has seen the request low since its own reset, would close
-it. Neither has been tried. Reading the crossing, the same can happen from
-a running state: when both resets fall while a commit is crossing, the core
-can take the set that was crossing, although the ring reset has returned
-the committed set to its reset values. That case has not been simulated.
+Since commit ee73d5a the core samples the ring reset pin on ``clk`` and takes
+no set while it sees the pin low; it acknowledges such a request without
+taking it and keeps asking (Interface, section Resets). The change is in
+``ccic_config_cdc`` and ``ccic``, and the crossing's unit test
+(``make unit-test``) connects the same synchroniser.
 
-Because this run fails on the RTL, the sign-off's coverage and mutants
-checks stop before they measure anything (``error run: with no mutant on, run
-test=ring,seed=1,cold_start,verilator+rand+reset+2,verilator+seed+4 of
-ccic_tb does not pass``). Their figures below come from a copy of the
-project in which that run starts from state 5 instead of 4.
+``tests/resets/cold_start_sweep.sh`` runs one bench run's cold start over
+many start states (``+verilator+seed+1`` to ``+verilator+seed+200``) with the
+bench binary that the sign-off's bench check builds, and fails if any start
+state fails or ends without a verdict. ``make cold-start-sweep`` runs it for
+the ``ring``, ``core_reset``, ``ring_reset`` and ``both_resets`` runs, and CI
+runs it. With the bench binary of close-1 (RTL bbec171) the ``ring`` sweep
+fails 16 of 200 start states (4, 25, 30, 35, 42, 51, 58, 73, 95, 113, 118,
+119, 137, 145, 147 and 148). With the RTL of ee73d5a all 200 pass for each of
+the four runs. When both resets fall while a commit is crossing, the core
+could before take the set that was crossing although the ring reset had
+returned the committed set to its reset values; the same rule now keeps it
+from taking it, but that case has not been simulated on its own.
+
+On the synthesized netlist of ee73d5a (release run, ``signoff run
+signoff/ccic.toml --only lock,design,gatesim``), all twelve gate-level runs
+pass, the four cold starts among them; on close-1's netlists all four cold
+starts had failed.
 
 Coverage and mutants
 --------------------
@@ -222,25 +220,23 @@ Coverage and mutants
      - Result
    * - Lines
      - 90%
-     - 99.09%
+     - 98.93% (1,198 of 1,211)
    * - Branches
      - 90%
-     - 95.95%
+     - 94.94% (375 of 395)
    * - Mutants, all modules
-     - 26 of 30
-     - 28 of 30
+     - 85%
+     - 28 of 30 (93.3%)
    * - Mutants, control logic
-     - 14 of 20
-     - 19 of 20
+     - 70%
+     - 19 of 20 (95%)
 
-These come from ``signoff run signoff/ccic.toml --only
-design,bench,coverage,mutants`` on the RTL of commit 664685b with the
-testbench of this change, in a copy of the project in which the ``ring``
-run's cold start uses start state 5 instead of 4 (see the open miss above).
-The three survivors are the three equivalent mutants below, and the earlier
-survivor ``in_window`` is caught by ``test=stalls,seed=2,then=window_pause``.
-The sign-off also proved two mutants equivalent and set 12 aside by its
-rules for the RAM and scan mode.
+These come from ``signoff run signoff/ccic.toml -j 8 --only
+lock,design,bench,coverage,mutants`` on the RTL of commit ee73d5a, with every
+run as committed. The three survivors are the three equivalent mutants below,
+and the earlier survivor ``in_window`` is caught by
+``test=stalls,seed=2,then=window_pause``. The sign-off also proved two
+mutants equivalent and set 12 aside by its rules for the RAM and scan mode.
 
 The three mutants that had no test after the earlier runs were each made by
 hand in a copy of the RTL and run through all twelve runs. One is now caught
@@ -262,7 +258,7 @@ and two are equivalent, like the fourth survivor.
   leave at best 43 cycles after, and the run ends with ``BENCH FAIL:
   window: shortest latency after a pause is 43 cycles for carrier 49, 33 for
   carrier 24``. The other runs pass on the copy, apart from the cold start
-  of the ``ring`` run, which fails on the RTL as well. An assertion on the fetch
+  of the ``ring`` run, which failed on the RTL as well before commit ee73d5a. An assertion on the fetch
   cycle through hierarchical references cannot stand in the testbench,
   because the sign-off's design check rejects a testbench that refers inside
   ``dut`` or binds into it, and the mutants are simulated on a flattened
@@ -276,8 +272,8 @@ and two are equivalent, like the fourth survivor.
   and for bit 9 the script finds 16 unproven points and fails, as it must. The
   sign-off's proof runs on the whole design and times out, which is why the
   mutant was drawn as a survivor. A copy of the RTL with bit 6 stuck passes
-  every run but the cold start of the ``ring`` run, which fails on the RTL
-  as well.
+  every run but the cold start of the ``ring`` run, which failed on the RTL
+  as well before commit ee73d5a.
 - ``ccic_engine.sv`` line 223, the kind term of register 8's write enable
   stuck at 1, is equivalent on the slot table. Register 8 is written by lane
   1 alone, and every valid entry of lane 1 with destination 8 is of kind
@@ -289,7 +285,7 @@ and two are equivalent, like the fourth survivor.
   checks this. It passes for every register that a lane writes, and fails on
   a copy of the package with lane 1's diagonal in row 5 sent to destination 8.
   A copy of the RTL with the term stuck for register 8 passes every run but
-  the cold start of the ``ring`` run. Run the script again whenever the slot
+  the cold start of the ``ring`` run (a run made before commit ee73d5a). Run the script again whenever the slot
   table is generated again.
 - ``ccic_state_regs.sv`` line 72: bit 4 of the constant offset of part 1 of
   the direct state word inverted, so that the part reads the upper half of u

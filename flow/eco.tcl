@@ -95,6 +95,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 read_spef -corner slow ${spef_base}_max.spef
 read_spef -corner fast ${spef_base}_min.spef
+# Slew and capacitance on the extracted parasitics, with the same margins as
+# after the tree: the diodes of the previous round's antenna repair load nets
+# that no repair has seen (close-1: 182 pins over the slew limit at ss, the
+# worst at diodes that the last antenna round added)
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length [setting MAX_WIRE_LENGTH 500]
+read_spef -corner slow ${spef_base}_max.spef
+read_spef -corner fast ${spef_base}_min.spef
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.05] -max_buffer_percent 5
 timing_line "repaired, before routing"
 
@@ -194,8 +201,9 @@ if {[catch {route "detailed routing of the changed nets"} message]} {
 }
 
 # Antennas of the new wires and of any the routing stage left: diodes, then
-# a routing pass, twice at most
-for {set round 1} {$round <= 2} {incr round} {
+# a routing pass, three times at most (close-1: 217, 9 and then 4 nets after
+# two rounds)
+for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/${label}_antenna_$round.rpt]
   if {![string is integer -strict $violations]} {
     error "eco: check_antennas gave no count"

@@ -11,7 +11,7 @@ NUM_CORES ?= 8
 RTL_FILES := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv rtl/sky130/*.sv)))
 IHP_RTL_FILES := $(sort $(wildcard rtl/*.sv rtl/ihp/*.sv))
 
-.PHONY: synth ihp-synth floorplan pdn place repair cts grt droute eco finish gds views images utilization ci-place check-floorplan kit-views
+.PHONY: synth ihp-synth floorplan pdn place repair cts grt droute eco eco2 finish gds views images utilization ci-place check-floorplan kit-views
 FORCE:
 
 # Rewrite a stamp only when the content of its inputs or the settings it is
@@ -182,8 +182,26 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 	done
 	$(call run_stage,eco)
 
+# A second ECO round on the first round's routed result, from its own
+# extraction: the first round's routing and diodes change the parasitics that
+# it repaired on (close-1: -0.062 ns before its route, -0.230 ns extracted
+# after it; hold at ff +0.052 before, -0.080 after)
+eco2: $(FLOW_BUILD)/8_eco_2.odb
+$(FLOW_BUILD)/sums/eco2.sum: $(FLOW_BUILD)/8_eco.odb flow/eco.tcl flow/extract.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(DROUTE_END_ITER) $(ROUTE_THREADS))
+$(FLOW_BUILD)/8_eco_2.odb: $(FLOW_BUILD)/sums/eco2.sum
+	@for rules in max min; do \
+	  echo "extract: first ECO round, $$rules rules, log in $(FLOW_BUILD)/logs/extract_eco_$$rules.log"; \
+	  EXTRACT_RULES=$$rules EXTRACT_DB=$(FLOW_BUILD)/8_eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/8_eco_$$rules.spef \
+	    $(STAGE_ENV) $(OPENROAD) flow/extract.tcl >$(FLOW_BUILD)/logs/extract_eco_$$rules.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/logs/extract_eco_$$rules.log; exit 1; }; \
+	done
+	@echo "eco2: running, log in $(FLOW_BUILD)/logs/eco_2.log"
+	@ECO_IN=$(FLOW_BUILD)/8_eco.odb ECO_OUT=$(FLOW_BUILD)/8_eco_2.odb $(STAGE_ENV) $(OPENROAD) flow/eco.tcl \
+	  >$(FLOW_BUILD)/logs/eco_2.log 2>&1; status=$$?; grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/eco_2.log; exit $$status
+
 finish: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/sums/finish.sum: $(FLOW_BUILD)/8_eco.odb flow/finish.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+$(FLOW_BUILD)/sums/finish.sum: $(FLOW_BUILD)/8_eco_2.odb flow/finish.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
 	$(call content_sum,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/sums/finish.sum
 	$(call run_stage,finish)
