@@ -82,10 +82,74 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $fillers fill and decap cells removed"
+# Slew on the extracted parasitics. The diodes of the previous round's
+# antenna repair load nets that no repair has seen (close-1: 182 pins over
+# the slew limit at ss, on about 24 nets, one of them with 11 diodes). The
+# driver of each such net takes the next stronger cell of its kind, which adds
+# no net, so the extracted parasitics stay valid. repair_design served
+# neither way here: in this session it stops on RSZ-0074 (no tree from the
+# global routes), and on placement estimates it saw 7 of the 183 pins.
+proc stronger_master {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} { return "" }
+  foreach next {1 2 3 4 6 8 12 16} {
+    if {$next <= $size} continue
+    set master [[ord::get_db] findMaster ${base}_$next]
+    if {$master ne "NULL"} { return $master }
+  }
+  return ""
+}
+proc slew_drivers {file} {
+  report_check_types -max_slew -violators -corner slow > $file
+  set drivers [dict create]
+  set f [open $file]
+  set unparsed 0
+  foreach line [split [read $f] "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { incr unparsed; continue }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" && [regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      # A bus pin of a macro: the instance's name escaped, the pin's as it is
+      set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"]
+    }
+    if {$pin eq ""} { set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {$pin eq ""} { incr unparsed; continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { incr unparsed; continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  close $f
+  if {$unparsed} { error "slew: $unparsed lines of $file not understood" }
+  return $drivers
+}
+proc upsize_slew_drivers {file} {
+  set drivers [slew_drivers $file]
+  set upsized 0
+  set kept {}
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { lappend kept $name; continue }
+    set next [stronger_master [$master getName]]
+    if {$next eq ""} { lappend kept $name; continue }
+    $inst swapMaster $next
+    incr upsized
+  }
+  puts "eco: slew: [dict size $drivers] drivers of nets over the slew limit at ss, $upsized upsized, [llength $kept] without a stronger cell ([join [lrange $kept 0 9] {, }])"
+  return $upsized
+}
+# Every change from here on is routed incrementally
+global_route -start_incremental
+for {set pass 1} {$pass <= 2} {incr pass} {
+  if {[upsize_slew_drivers $reports/${label}_slew_$pass.rpt] == 0} break
+  read_spef -corner slow ${spef_base}_max.spef
+  read_spef -corner fast ${spef_base}_min.spef
+}
+
 # Size in passes, each on the extracted parasitics read again: a resized
 # cell's nets lose their SPEF until then, and with wire load models the
 # first pass of eco-3 read -0.074 ns where the route gave -0.212 ns
-global_route -start_incremental
 for {set pass 1} {$pass <= 3} {incr pass} {
   read_spef -corner slow ${spef_base}_max.spef
   read_spef -corner fast ${spef_base}_min.spef
@@ -93,13 +157,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 0.05] -repair_tns 100 \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
-read_spef -corner slow ${spef_base}_max.spef
-read_spef -corner fast ${spef_base}_min.spef
-# Slew and capacitance on the extracted parasitics, with the same margins as
-# after the tree: the diodes of the previous round's antenna repair load nets
-# that no repair has seen (close-1: 182 pins over the slew limit at ss, the
-# worst at diodes that the last antenna round added)
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length [setting MAX_WIRE_LENGTH 500]
 read_spef -corner slow ${spef_base}_max.spef
 read_spef -corner fast ${spef_base}_min.spef
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.05] -max_buffer_percent 5
@@ -125,6 +182,10 @@ foreach limit {{40 20} {120 60} {250 120}} {
   if {![catch {detailed_placement -max_displacement $limit} message]} break
   puts "eco: legalisation within $limit um failed: $message"
 }
+# The check goes without the padding: in a second round, diodes that the
+# first round's antenna repair put beside a tie cell stand there legally but
+# inside its padding (DPL-0011 on 4 cells, trial on close-1's ECO result)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 if {![catch {check_placement} message]} {
   puts "eco: new and resized cells legal within $limit um"
 } else {
