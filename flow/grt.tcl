@@ -68,6 +68,10 @@ timing_line "after global routing"
 set legal_reach {1500 400}
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length [setting MAX_WIRE_LENGTH 500]
 repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN 0.0] -repair_tns 100
+# A second call goes on where the first stopped: on the release run's tree
+# the first took -1.516 ns to -0.567 ns (890 endpoints left) and a second,
+# in a trial on the same database, to -0.230 ns (100 endpoints)
+repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN 0.0] -repair_tns 100
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.05] -max_buffer_percent 20
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement $legal_reach
