@@ -106,7 +106,7 @@ insertion-delay: $(FLOW_BUILD)/final.odb $(VIEW_SPEFS)
 # The IHP build is a synthesis reference with no layout, so only the checks of
 # the RTL and the synthesized netlist apply to it
 IHP_CHECKS = lock,design,bench,coverage,mutants,size,goals
-OWN_CHECKS = four_state scan_shift insertion_delay utilization netlist_match check_kit_files
+OWN_CHECKS = four_state scan_shift insertion_delay utilization netlist_match check_kit_files check_timing_model
 SIGNOFF_RECORD ?=
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb $(IHP_BUILD)/synth.v views
 	@mkdir -p build/signoff && rm -f build/signoff/own_checks.txt
@@ -124,6 +124,7 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb $(IHP_BUILD)/synth.v vi
 	    utilization) command="$(MAKE) --no-print-directory utilization" ;; \
 	    netlist_match) command="bash scripts/netlist_match.sh $(IHP_BUILD)/synth.v $(FLOW_BUILD)/final.v" ;; \
 	    check_kit_files) command="$(PYTHON) scripts/check_kit_files.py" ;; \
+	    check_timing_model) command="$(MAKE) --no-print-directory check-timing-model" ;; \
 	  esac; \
 	  echo "signoff: $$check: $$command"; \
 	  if $$command >build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
