@@ -287,3 +287,52 @@ Hold at ff in ``func``, from ``hold.rpt``:
 The group tap's root lay within 100 um and was removed, and the engine tap's
 lay farther and stayed, so the capture register is clocked 0.44 ns before
 the transport register.
+
+Fixes after close-1
+-------------------
+
+Reset order (bench, coverage, mutants, gate-level runs). The cold start of
+the ``ring`` run failed because the core could take a set from the ring side
+of the configuration crossing before the ring node's reset had acted. Since
+ee73d5a the core samples ``ring_rst_n`` on ``clk`` and takes no set while it
+sees it low (doc/verification.rst, section Cold start with both resets at
+their minimum lengths). The bench passes 16 of 16 items on both kits, and
+``tests/resets/cold_start_sweep.sh`` passes 200 of 200 start states for each
+of the four reset runs, where close-1's bench failed 16 of 200 in the
+``ring`` run. On the synthesized netlist of ee73d5a all twelve gate-level
+runs pass.
+
+Spine. The non-default rule of twice the width and spacing is off since
+8e47067: close-1's five open spine nets had it.
+
+ECO on the routed database. close-1's ECO read -0.062 ns of setup and
++0.052 ns of hold at ff before its route, and the routed, extracted result
+was -0.230 ns and -0.080 ns: the sized cells' nets were routed again, and the
+hold buffers' nets were judged without wires. A second round (``make eco2``)
+now runs the same script on the first round's result, with parasitics
+extracted from it in sessions of their own. Each round first upsizes the
+driver of every net that is over the slew limit at ss on the extracted
+parasitics, which adds no net. On close-1's ECO result this took 24 drivers
+(22 upsized, two with no stronger cell of their kind) and the violating pins
+at ss from 183 to 15. ``repair_design`` could not serve: in the ECO session
+it stops on RSZ-0074 (no tree from the global routes), and on placement
+estimates it saw 7 of the 183 pins. The legality check of a second round
+runs without the tie cells' padding, since diodes of the first round's
+antenna repair stand inside it (DPL-0011 on 4 cells in the trial). The
+antenna loop allows three rounds (close-1: 217, 9 and then 4 nets after two).
+
+The trial of a second round on close-1's ECO result read -0.064 ns of setup
+and +0.050 ns of hold at ff before routing. Its route of the 704 changed nets
+stopped on DRT-0206 (connectivity check) at close-1's open spine nets
+(``clk_spine_entry_out`` and three more: "pin not visited"), so the script
+removed every signal wire and routed again on the kept guides, as it was
+written to do. The trial
+was stopped there, to give its cores to the release run.
+
+Global routing. On the release run's tree the stage's setup repair took the
+slow corner from -1.516 ns to -0.567 ns and stopped with 890 endpoints
+violating (TNS -195.6 ns); the first droute of the release run was made on
+that result (-0.692 ns after the diodes). A trial on the same database with
+a second ``repair_timing -setup`` after the first reached -0.230 ns with 100
+endpoints (TNS -6.7 ns). The stage now calls it twice (b066084), and the
+release run went back to global routing.
