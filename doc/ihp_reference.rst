@@ -84,7 +84,13 @@ Size
 The figures come from ``make ihp-synth`` on the RTL of commit 3160c2a, the
 revision after the freeze that adds a reset on the lanes' tag register,
 ``keep`` on their control registers, the ``UCLAMPS`` count and the upper
-clamp on ``LAMBDA``. Run ``make ihp-synth`` again to refresh them. The area
+clamp on ``LAMBDA``. Run ``make ihp-synth`` again to refresh them. For
+release 1.0 (run r1, RTL ee73d5a, which adds the ring-reset synchroniser of
+the configuration crossing) the same target gave 145,402 cells from Yosys
+(73,170 of them buffers), 72,232 without buffers, and 78,693 in the reference
+netlist (6,461 buffers, 8,059 flip-flops), with a standard-cell area of
+1,066,948.8 um2 (1,667,358.5 um2 with the four macros); the table below is
+still that of 3160c2a. The area
 is the sum of the cells' outlines, which equal their Liberty areas on this
 kit. One SRAM macro is 784.48 x 191.34 um (150,102 um2).
 

@@ -8,7 +8,7 @@ file mkdir $reports
 # Write the database, the DEF and the netlist; the parasitics of the final
 # database are extracted in sessions of their own before the timing part
 if {[setting FINISH_PART write] eq "write"} {
-  read_db $build/8_eco_2.odb
+  read_db [setting FINISH_IN $build/8_eco.odb]
   global_connect
   write_db $build/final.odb
   write_def $build/final.def

@@ -200,9 +200,17 @@ $(FLOW_BUILD)/8_eco_2.odb: $(FLOW_BUILD)/sums/eco2.sum
 	@ECO_IN=$(FLOW_BUILD)/8_eco.odb ECO_OUT=$(FLOW_BUILD)/8_eco_2.odb $(STAGE_ENV) $(OPENROAD) flow/eco.tcl \
 	  >$(FLOW_BUILD)/logs/eco_2.log 2>&1; status=$$?; grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/eco_2.log; exit $$status
 
+# The final database comes from the first ECO round unless ECO_ROUNDS=2. In
+# the release run r1 the second round stopped twice: first on GRT-0116
+# (congestion in the incremental global route of its 71 changed nets), and,
+# with congestion allowed, on DRT-0352 (congested guides) in its first antenna
+# round, so it is not part of the default flow
+ECO_ROUNDS ?= 1
+FINISH_IN = $(if $(filter 2,$(ECO_ROUNDS)),8_eco_2.odb,8_eco.odb)
+STAGE_ENV += FINISH_IN=$(FLOW_BUILD)/$(FINISH_IN)
 finish: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/sums/finish.sum: $(FLOW_BUILD)/8_eco_2.odb flow/finish.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
-	$(call content_sum,)
+$(FLOW_BUILD)/sums/finish.sum: $(FLOW_BUILD)/$(FINISH_IN) flow/finish.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+	$(call content_sum,$(ECO_ROUNDS))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/sums/finish.sum
 	$(call run_stage,finish)
 	@for rules in max nom min; do \
