@@ -8,13 +8,13 @@ and bring it up. The ports and registers are on the interface page, and the
 outline, pins and power grid on the floorplan page.
 
 The figures of the clock, input hold, power and IR drop sections come from
-the closing run close-1 (RTL bbec171, sign-off at commit 2627387): its routed
-database, the hand-off views written from it by ``make signoff``, and the
-sign-off run of the same database. In close-1 five nets of the clock spine
-are open (run record), so the clock figures are those of a tree that must
-still be routed again, and the block is not signed off. The figures of the
-timing-model check further down come from eco-4 (RTL f911408, flow 363587c),
-with close-1's result given after them. ``make integration-figures``
+the release run r1 of release 1.0 (RTL ee73d5a, sign-off at commit 5fe10fd):
+its routed database, the hand-off views written from it by ``make
+signoff``, and the sign-off run of the same database, which ends in SIGNOFF
+OPEN (setup at ss, slew at ss and two antenna nets are open), so the block
+is not signed off. The figures of the timing-model check further down come
+from eco-4 (RTL f911408, flow 363587c), with close-1's and r1's results
+given after them. ``make integration-figures``
 prints them again from the views folder and the sign-off report, so you can
 refresh the page from the closing run.
 
@@ -28,7 +28,7 @@ Connection
      - What you connect
    * - ``clk``
      - The 81.27 MHz core clock at the middle of the north edge
-       (x = 2,783.23 um, met2). Balance your tree to the block's insertion
+       (x = 2,831.07 um, met2; pin table). Balance your tree to the block's insertion
        delay below.
    * - ``ring_clk``, ``ring_*``
      - The register ring, entering on the west edge and leaving on the east
@@ -100,12 +100,13 @@ Balance your clock tree to the mean arrival of ``clk`` at the block's
 registers. The table gives the arrival midway between the early and the late
 (5% derated) arrival, its spread over every register and SRAM clock pin, and
 the latest late arrival, which is the figure that the floorplan page's
-target of 3.5 ns at ss applies to. close-1 misses that target by 0.251 ns
+target of 3.5 ns at ss applies to. r1 misses that target by 0.437 ns
 (``make insertion-delay`` fails on it). At every corner the earliest pin is
-the clock pin of SRAM 0 and the latest a register of a lane's first stage
-(``lanes[2].lane_unit.stage1_tag[1]``).
+an engine view register (``view_slot[5]``), and the latest a register of the
+engine's register file (``register_file[22]``) at ss and tt and an input
+stage register at ff.
 
-.. list-table:: Insertion delay of ``clk``, close-1 (ns)
+.. list-table:: Insertion delay of ``clk``, r1 (ns)
    :header-rows: 1
 
    * - Corner
@@ -114,23 +115,23 @@ the clock pin of SRAM 0 and the latest a register of a lane's first stage
      - Max
      - Latest, late
    * - ss, 1.60 V, 100 C
-     - 2.985
-     - 1.622
-     - 3.572
-     - 3.751
+     - 3.363
+     - 2.161
+     - 3.749
+     - 3.937
    * - tt, 1.80 V, 25 C
-     - 1.659
-     - 0.921
-     - 1.987
-     - 2.086
+     - 1.875
+     - 1.224
+     - 2.078
+     - 2.182
    * - ff, 1.95 V, -40 C
-     - 1.092
-     - 0.624
-     - 1.295
-     - 1.359
+     - 1.223
+     - 0.797
+     - 1.345
+     - 1.412
 
 ``ring_clk`` reaches its 278 registers with its latest late arrival at a mean
-of 3.237 ns at ss (3.163 to 3.325 ns), 1.824 ns at tt and 1.221 ns at ff
+of 3.455 ns at ss (3.369 to 3.535 ns), 1.954 ns at tt and 1.298 ns at ff
 (``make insertion-delay``), within the 5.0 ns that the floorplan page derives
 from the ring interface.
 
@@ -141,9 +142,9 @@ With ideal edges at the data inputs, data that changes exactly at the early
 mean clock arrival gives the hold slack below in the timing models. Where it
 is negative, your launch path (clock-to-output and wire) must take at least
 the amount in the last column after your own clock arrival, if your tree is
-balanced to the block's mean. Only the north inputs need it, at tt and ff.
+balanced to the block's mean. Only the north inputs need it, at ff.
 
-.. list-table:: Input hold slack with ideal edges, close-1 models (ns)
+.. list-table:: Input hold slack with ideal edges, r1 models (ns)
    :header-rows: 1
 
    * - Inputs
@@ -152,24 +153,24 @@ balanced to the block's mean. Only the north inputs need it, at tt and ff.
      - ff
      - You must give
    * - North (``in_*``)
-     - 0.084
-     - -0.003
-     - -0.029
-     - 0.003 at tt, 0.029 at ff
+     - 0.172
+     - 0.066
+     - -0.011
+     - 0.011 at ff
    * - South (``out_ready``)
-     - 1.339
-     - 0.676
-     - 0.424
+     - 1.611
+     - 0.848
+     - 0.529
      - nothing
    * - Ring (``ring_in_*``)
-     - 4.157
-     - 2.270
-     - 1.446
+     - 4.346
+     - 2.365
+     - 1.523
      - nothing
    * - Scan inputs (``scan_in``)
-     - 1.308
-     - 0.726
-     - 0.448
+     - 0.687
+     - 0.306
+     - 0.175
      - nothing
 
 The first views of eco-4 reported a hold WNS of -0.093 ns at ff (-0.096 ns
@@ -180,15 +181,15 @@ no clock driver.
 Power and IR drop
 -----------------
 
-The sign-off run of close-1 gives 137.5 mW at ss on the workload (mode
-``func``). The eight SRAMs take 66.1 mW of it, 48.1%, counted from what
+The sign-off run of r1 gives 137.2 mW at ss on the workload (mode
+``func``). The eight SRAMs take 66.1 mW of it, 48.2%, counted from what
 their typical-only Liberty view and the sign-off configuration (6 mW a
 macro) state, so the total and the share are estimates. The clock tree
-takes 22.9 mW and leakage 0.70 mW.
+takes 23.2 mW and leakage 0.69 mW.
 
-The static IR drop is 1.53% on ``VDD`` (24.4 mV) and 1.62% on ``VSS``
-(26.0 mV), against a limit of 3%, both in the middle of the strip (x of
-about 2,800 um), farthest from the feeds. It rests on the SRAM power above and is an estimate as
+The static IR drop is 1.51% on ``VDD`` (24.2 mV) and 1.60% on ``VSS``
+(25.6 mV), against a limit of 3%, both in the middle of the strip (x of
+about 2,900 um), farthest from the feeds. It rests on the SRAM power above and is an estimate as
 well. The analysis feeds each net at both ends of its seven met5 straps, at
 x = 4.0 um and x = 5,694.94 um:
 

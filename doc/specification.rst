@@ -288,9 +288,16 @@ Changes after the freeze
    * - bbec171
      - Off-diagonal values in Q3.12 instead of Q2.13
      - Review row F2
+   * - ee73d5a
+     - The configuration crossing takes no set while the ring reset pin,
+       sampled on ``clk``, is low, so the resets need no order
+     - The ring run's cold start with both resets at their minimum lengths
+       (verification page)
 
 The netlist of bbec171 has 80,087 cells (76,317 logic, 8,057 flip-flops),
-622 more than at the freeze, and keeps the frozen outline (run close-1).
+622 more than at the freeze, and keeps the frozen outline (run close-1). The
+netlist of ee73d5a has 79,965 cells (76,199 logic, 8,059 flip-flops; release
+run r1), and 104,147 cells are placed.
 
 Cells by unit
 ~~~~~~~~~~~~~

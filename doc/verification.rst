@@ -204,10 +204,10 @@ could before take the set that was crossing although the ring reset had
 returned the committed set to its reset values; the same rule now keeps it
 from taking it, but that case has not been simulated on its own.
 
-On the synthesized netlist of ee73d5a (release run, ``signoff run
-signoff/ccic.toml --only lock,design,gatesim``), all twelve gate-level runs
-pass, the four cold starts among them; on close-1's netlists all four cold
-starts had failed.
+On the synthesized and final netlists of the release run r1 (RTL ee73d5a),
+the sign-off's gate-level check passes 24 of 24 runs, the four cold starts
+of each netlist among them; on close-1's netlists all four cold starts had
+failed.
 
 Coverage and mutants
 --------------------
@@ -233,7 +233,8 @@ Coverage and mutants
 
 These come from ``signoff run signoff/ccic.toml -j 8 --only
 lock,design,bench,coverage,mutants`` on the RTL of commit ee73d5a, with every
-run as committed. The three survivors are the three equivalent mutants below,
+run as committed, and the sign-off run of the release run r1 gave the same
+figures. The three survivors are the three equivalent mutants below,
 and the earlier survivor ``in_window`` is caught by
 ``test=stalls,seed=2,then=window_pause``. The sign-off also proved two
 mutants equivalent and set 12 aside by its rules for the RAM and scan mode.

@@ -336,3 +336,130 @@ that result (-0.692 ns after the diodes). A trial on the same database with
 a second ``repair_timing -setup`` after the first reached -0.230 ns with 100
 endpoints (TNS -6.7 ns). The stage now calls it twice (b066084), and the
 release run went back to global routing.
+
+Release run r1
+--------------
+
+r1 is the run of release 1.0: a clean clone of ee73d5a (the reset-order fix)
+with an empty build folder, ``make build/ccic/4_repair.odb
+build/ccic_ihp/synth.v`` and then the flow stage by stage, brought forward
+with ``git pull`` as the fixes above landed, and ``make signoff THREADS=8
+VIEW_RUN=r1 SIGNOFF_RECORD=--record`` at 5fe10fd. A stage ran again
+only where its inputs changed: global routing, detailed routing and the
+first ECO round ran twice (the second setup repair at global routing, then
+the ECO script's change for its second round), and the second ECO round
+twice without finishing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result (slow corner setup, fast corner hold, ns)
+   * - synthesis
+     - 79,965 cells (76,199 logic, 8,059 flip-flops, 3,756 buffers)
+   * - placement and repair (ideal clocks)
+     - +0.319; hold +0.062
+   * - clock tree and repair
+     - +0.113; hold +0.044 (close-1: +0.356)
+   * - global routing, one setup repair (first pass)
+     - -1.194 before repair, -0.567 after it, -0.692 after the diodes
+   * - global routing, two setup repairs
+     - -0.230 after repair, -0.465 after the diodes (0 congested edges)
+   * - detailed routing
+     - 0 markers (32 minutes)
+   * - first ECO round, extracted
+     - -0.477 before (318 electrical violations), sizing to -0.232 before
+       its route; 652 nets routed with 0 markers; antennas 207, 13, 4 and
+       then 2 nets
+   * - second ECO round
+     - sizing from -0.334 to -0.253 before its route; stopped on GRT-0116,
+       and with congestion allowed on DRT-0352 in its first antenna round
+   * - finish (first round's result), extracted
+     - -0.334 (TNS -6.56); hold +0.049
+
+The diodes of global routing's antenna repair cost 0.235 ns of setup in r1
+(close-1: 0.002 ns), and the ECO's route gave back 0.10 ns of what its sizing
+won. The worst paths before the ECO ran from the lanes' second stage
+(``stage2_shift``) and the sequencer's ``issue_slot_copies`` into the state
+registers (``state.register[*].field_store``), and from ``view_slot`` into the
+lanes' first stage: the factor step's neighbours rather than one path.
+
+On the ECO's result the latest ``clk`` sink came at 3.937 ns at ss (max
+rules, no derate; ``lanes`` of the engine's third column), the taps' trees
+having means of 3.30 to 3.64 ns; the capture registers of the SRAMs (3.25 to
+3.53 ns) now lie among the transport registers (3.37 to 3.76 ns), where
+close-1's open spine had put them 0.44 ns early.
+
+Sign-off of r1
+~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 VIEW_RUN=r1 SIGNOFF_RECORD=--record`` at 5fe10fd ran
+the sky130 sign-off alone first (38 minutes) and completed whole. Its
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ccic (not signed off): 26 passed; open: antenna, slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every failing item is under a row of ``signoff/pending``. Against close-1,
+routing, DRC, LVS and parasitics pass (the spine has no non-default rule),
+hold passes at every corner (+0.048 ns at ff, +0.112 ns at tt, +0.259 ns at
+ss), port-register skew passes (0.401 ns at ss, 0.205 ns at tt, 0.134 ns at
+ff, against 0.5 ns), and bench, coverage, mutants and the 24 gate-level runs
+pass after the reset-order fix. Setup at ss is worse (-0.335 ns against
+-0.233 ns), slew at ss better (24 pins against 182) and antennas better
+(2 nets against 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r1
+   * - slack
+     - setup at ss -0.335 ns, 43 of 18,297 endpoints, 6.64 ns in all (open);
+       hold met at every corner and mode
+   * - clocks
+     - pass; port skew 0.401 ns at ss; clock-pin slew 149 ps at tt (limit
+       150)
+   * - electrical
+     - 24 pins over the slew limit at ss (open); capacitance and fanout met
+   * - antenna
+     - 2 nets on met1 at wire buffers, ratio 662 against 400 (open)
+   * - routing, drc, lvs, parasitics
+     - pass, 0 router markers, 0 DRC errors
+   * - power, ir
+     - 137.2 mW at ss on the workload (SRAMs 66.1 mW, an estimate); IR drop
+       1.51% on VDD and 1.60% on VSS
+   * - bench, coverage, mutants, gatesim
+     - 16 of 16; lines 98.93%, branches 94.94%; 28 of 30 and 19 of 20;
+       24 of 24
+   * - rtl, equiv
+     - pass; 76 of 25,130 compare points rest on 20,000 random cycles
+   * - size
+     - 76,199 logic cells, 79,957 synthesized as the check counts them;
+       104,147 placed
+   * - placement, macros, grid, corners, sdc, constrained, exceptions,
+       crossings, structure
+     - pass
+
+The own scripts: ``insertion_delay`` fails on clk at 3.937 ns at ss (mean
+3.530 ns, earliest 2.269 ns; ``ring_clk`` 3.535 ns within 5.0 ns);
+``four_state``, ``scan_shift``, ``utilization`` (46.08% at the floorplan,
+51.46% on the final layout), ``netlist_match`` (all 11,254 outputs),
+``check_kit_files`` and ``check_timing_model`` (largest judged differences
+-0.014 ns at ss, +0.012 ns at tt, +0.006 ns at ff) pass. The IHP reference's
+checks (``lock,design,bench,coverage,mutants,size,goals``) pass, 7 of 7.
+
+The worst setup path at ss in ``func``, condensed from the sign-off's
+``setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: u_engine.lanes[1].lane_unit.stage2_shift[0]$_SDFF_PP0_
+   Endpoint: u_engine.state.register[3].field_store[9].stored[3]$_DFF_P_
+   -0.335 slack (VIOLATED)
+
+The worst hold path at ff runs from ``u_combiner.comb_carrier[18]`` to
+``u_output.entry[134]``, +0.048 ns.
+

@@ -323,3 +323,25 @@ standard-cell area as placed.
      - 5 open spine nets, 11 min-area errors; antenna 4 nets
      - 51.55% util.
      - :doc:`closure`
+   * - r1 (first global routing)
+     - ee73d5a, flow b066084 without its second setup repair
+     - global routing with one setup repair, detailed routing (stopped and redone)
+     - 79,965 synthesized
+     - -0.567 after repair; -0.692 after the diodes
+     - -195.6
+     - +0.051
+     - 0
+     - 0 markers
+     -
+     - :doc:`closure`
+   * - r1 (release 1.0)
+     - ee73d5a, sign-off at 5fe10fd
+     - clean clone to GDS with a second setup repair at global routing and one ECO round, views, sign-off run (make signoff)
+     - 104,147 placed
+     - -0.335
+     - -6.64
+     - +0.048
+     - 0
+     - DRC and LVS clean; antenna 2 nets; slew 24 pins at ss
+     - 51.46% util.
+     - :doc:`closure`

@@ -9,47 +9,56 @@ sky130 (sky130hd) second source of a design that shipped on IHP SG13G2; the
 IHP reference is synthesized from the same RTL. The core runs at 81.27 MHz
 and takes one carrier every 14 cycles.
 
-![Routed layout of ccic, run close-1](doc/images/routed.png)
+![Routed layout of ccic, release 1.0 (run r1)](doc/images/routed.png)
 
-The picture shows the routed layout of the closing run close-1 (commit
-2627387, RTL bbec171): the engine in the middle, the carrier input pins over 600 um at
-the middle of the north edge, the two 2 x 2 groups of SRAMs (purple) with
+The picture shows the routed layout of release 1.0 (run r1, commit 5fe10fd,
+RTL ee73d5a): the engine in the middle, the carrier input pins over 600 um
+at the middle of the north edge, the two 2 x 2 groups of SRAMs (purple) with
 the capture and write registers in the channel between their rows, and the
 met5 straps in red. Fill and decap cells are left out of the picture.
 
-## Targets and results
+## Release 1.0
 
-Figures come from the runs named in the last column; `runs/index.rst` lists
-every run and `runs/closure.rst` records the closing run close-1. The RTL was
-frozen at f911408; its first change after the freeze (bbec171, for the
-failing register-pairing check and review findings F2 and F4) is the RTL of
-close-1. The design is **not signed off**: the sign-off run of close-1
-(`make signoff` in a clean clone, commit 2627387) ends in SIGNOFF FAIL. The IHP reference's run (`lock,design,bench,coverage,mutants,size,goals`) ended in SIGNOFF FAIL only because its pending row for mutants had nothing left under it (28 of 30 and 19 of 20 killed; the row is now removed). Of the own scripts, `insertion_delay` fails and the other five pass. Every
-miss stands under a row of `signoff/pending` with its figure and cause.
+Release 1.0 is the result of run r1: a clean clone of ee73d5a with an empty
+build folder, brought forward to 5fe10fd as the flow's fixes landed
+(each stage ran once on its final inputs, apart from global routing,
+detailed routing and the first ECO round, which ran again after the fixes
+listed in `runs/closure.rst`), and then `make signoff THREADS=8
+VIEW_RUN=r1 SIGNOFF_RECORD=--record`. Every figure below comes from r1 unless
+its row names another run.
+
+**The block is not signed off.** The sign-off of r1 ends in
+`SIGNOFF OPEN ccic (not signed off): 26 passed; open: antenna, slack, electrical`. The IHP reference's run (`lock,design,bench,coverage,mutants,size,goals`) passes all 7 of its checks (SIGNOFF PARTIAL, since the reference has no layout). Of the own scripts, `insertion_delay` fails and the other six pass, so `make signoff` exits with an error. Every miss stands under a row of
+`signoff/pending` with its figure and cause, and `signoff run
+signoff/ccic.toml --release` was not run, since items are open.
+
+## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS -0.233 ns, 69 of 18,287 endpoints, 6.77 ns in all, in the engine's factor step | close-1, 2627387 |
-| Hold | no violation at any corner | misses: -0.082 ns at ff (32 endpoints), -0.062 ns at tt, -0.025 ns at ss, SRAM capture to transport registers | close-1, 2627387 |
-| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, close-1 |
-| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,087 synthesized (76,317 logic, 8,057 flip-flops); 104,515 placed, taps, decap and fill aside | close-1 (RTL bbec171) |
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS -0.335 ns, 43 of 18,297 endpoints, 6.64 ns in all, lanes and sequencer into the engine's state registers | r1, 5fe10fd |
+| Hold | no violation at any corner | met: +0.048 ns at ff, +0.112 ns at tt, +0.259 ns at ss, both modes | r1, 5fe10fd |
+| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r1 |
+| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 79,965 synthesized (76,199 logic, 8,059 flip-flops); 104,147 placed, taps, decap and fill aside | r1 (RTL ee73d5a) |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan |
-| Bit-exact to the reference model | every output | 15 of 16 bench items on the RTL of both kits; the cold start of the `ring` run fails (reset order, below); engine unit test passes on 1,915 carriers | sign-off `bench`, close-1; `make engine-test`, 6dccae9 |
-| IHP and sky130 netlists bit-identical | whole workload | `netlist_match: PASS`, all 11,254 outputs, IHP synthesized against sky130 final | `make signoff`, close-1 |
+| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; engine unit test passes on 1,915 carriers | sign-off `bench`, `gatesim`, r1; `make cold-start-sweep`, ee73d5a; `make engine-test`, 6dccae9 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.93%, branches 94.94%; 28 of 30, 19 of 20 (the three survivors shown equivalent in `doc/verification.rst`) | sign-off `coverage`, `mutants`, r1 |
+| IHP and sky130 netlists bit-identical | whole workload | `netlist_match: PASS`, all 11,254 outputs, IHP synthesized against sky130 final | `make signoff`, r1 |
 | Accuracy against floating-point MVDR | within 0.5 dB | within 0.01 dB at 0 to 40 dB; 0.73 dB with u saturated at 46 dB on one branch, so the accuracy run ends FAIL | `model/ccic_accuracy.py`, 6dccae9 |
-| Utilization | 46% at the floorplan | 46.09% at the floorplan, 51.55% on the final layout | `make signoff`, close-1 |
-| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page) | clk 3.751 ns at ss (spread 1.703 to 3.751 ns), 2.086 ns at tt, 1.359 ns at ff; ring_clk 3.325 ns at ss; clock-tree slew at most 0.568 ns | `make signoff`, close-1 |
-| Clock-pin slew at tt | at most 150 ps | 142 ps | sign-off `clocks`, close-1 |
-| Port-register skew | at most 0.5 ns | 0.943 ns at ss, 0.528 ns at tt (SRAM capture registers) | sign-off `clocks`, close-1 |
-| Slew and capacitance | Liberty's and 0.75 ns | 182 pins over the slew limit at ss (eco-4: 809), 0 at tt; capacitance met | sign-off `electrical`, close-1 |
-| Routing, DRC, LVS | clean | 5 clock spine nets open, with 11 min-area errors on them; nothing else | sign-off `routing`, `drc`, `lvs`, close-1 |
-| Antennas | none | 4 nets (eco-4: 5) | sign-off `antenna`, close-1 |
-| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.62% (26.0 mV) | sign-off `ir`, close-1 |
-| Power at ss on the workload | | 137.5 mW, of which the SRAMs 66.1 mW (an estimate: typical-only SRAM model) | sign-off `power`, close-1 |
-| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 25,124 register compare points rest on 20,000 random cycles rather than a proof | sign-off, close-1 |
-| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, close-1 |
-| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, close-1 |
-| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 22 shared files, 5 kit files each (`check_kit_files: PASS`) | `make signoff`, close-1 |
+| Utilization | 46% at the floorplan | 46.08% at the floorplan, 51.46% on the final layout | `make signoff`, r1 |
+| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page) | clk 3.937 ns at ss (spread 2.269 to 3.937 ns, mean 3.530 ns), 2.182 ns at tt, 1.412 ns at ff; ring_clk 3.535 ns at ss; clock-tree slew at most 0.541 ns at ss | `make signoff`, r1 |
+| Clock-pin slew at tt | at most 150 ps | 149 ps | sign-off `clocks`, r1 |
+| Port-register skew | at most 0.5 ns | 0.401 ns at ss, 0.205 ns at tt, 0.134 ns at ff | sign-off `clocks`, r1 |
+| Slew and capacitance | Liberty's and 0.75 ns | 24 pins over the slew limit at ss (close-1: 182), worst 0.952 ns; 0 at tt and ff; capacitance and fanout met | sign-off `electrical`, r1 |
+| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r1 |
+| Antennas | none | 2 nets on met1 (close-1: 4) | sign-off `antenna`, r1 |
+| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.51% on VDD, 1.60% on VSS (25.6 mV) | sign-off `ir`, r1 |
+| Power at ss on the workload | | 137.2 mW, of which the SRAMs 66.1 mW (an estimate: typical-only SRAM model) | sign-off `power`, r1 |
+| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 25,130 register compare points rest on 20,000 random cycles rather than a proof | sign-off, r1 |
+| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r1 |
+| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r1 |
+| Timing models against flat timing | within 0.050 ns at ss, tt and ff | `check_timing_model: PASS`; largest judged differences -0.014 ns at ss, +0.012 ns at tt, +0.006 ns at ff | `make signoff`, r1 |
+| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | 22 shared files, 5 kit files each (`check_kit_files: PASS`) | `make signoff`, r1 |
 
 ## What is closed and what is open
 
@@ -58,59 +67,52 @@ Closed:
 - The specification, interface, reference model and test cases, the Murphi
   models of the sequencer protocol and the engine pipeline (both pass).
 - The full-size RTL of every unit, and the testbench's twelve runs on the
-  RTL of both kits, bit-exact against the model, except the one listed
-  below. The reset sweeps over the configuration and status transfers, the
-  cold starts from random register states and the first accesses after each
-  reset are in the runs (`doc/verification.rst`).
-- The register-pairing proof of the final netlist against the RTL (`rtl`),
-  after the keep attribute, `-nordff` and the reset on `stage1_tag`.
+  RTL of both kits and on the synthesized and final netlists, bit-exact
+  against the model. The reset sweeps over the configuration and status
+  transfers, the cold starts from random register states and the first
+  accesses after each reset are in the runs (`doc/verification.rst`).
+- Reset order: the core takes no configuration set while it sees
+  `ring_rst_n` low, so both resets may be released together at their
+  minimum lengths (ee73d5a). The ring run's cold start, which failed for 16
+  of 200 start states, passes for all 200, as do the other three reset runs.
+- Coverage (98.93% of lines, 94.94% of branches) and mutants (28 of 30, 19
+  of 20); the three survivors are shown equivalent.
+- The register-pairing proof of the final netlist against the RTL (`rtl`)
+  and the equivalence of the final and synthesized netlists (`equiv`).
+- Hold at every corner and mode, port-register skew, routing, DRC, LVS,
+  parasitics, IR drop, crossings and every constraint check of the
+  sign-off.
 - The review's F4 (`LAMBDA` clamped at 0x7FEC) and F2 (u in Q3.12, `UCLAMPS`
   counts saturations, `CLAMPS` counts entries into a bound).
-- The setup misses of eco-4 at the input stage: the carrier input pins now
-  span 600 um at the middle of the north edge, and no input-stage path is
-  among the worst after the tree.
 - Constraints by mode for both kits, synthesis for both kits (the IHP
   reference without ABC's buffers, `doc/ihp_reference.rst`), and the team's
   stages from floorplan to GDS.
-- The hand-off views (`make views`): GDS, abstract LEF, netlist, SPEF at
-  three rules, a Liberty model and a stand-alone SDC for each mode at ss,
-  tt and ff, and the pin table (`doc/integration.rst`). The models agree
-  with flat timing of the block within 0.010 ns at every corner of close-1
-  (`scripts/check_timing_model.sh`, tolerance 0.050 ns).
+- The hand-off views (`make views`) and the integration notes
+  (`doc/integration.rst`); the timing models are checked against flat
+  timing of the block in the sign-off run.
 - The project's own scripts `four_state`, `scan_shift`, `utilization`,
-  `netlist_match` and `check_kit_files` pass on close-1 (`insertion_delay`
-  fails, below), and `make signoff` completes whole on this machine at 8
-  threads, its `rtl` check included.
-- `runs/signoff.csv` renewed from close-1 with `--record`; only
-  `SIGNOFF_RECORD=--record` passes that flag.
+  `netlist_match`, `check_kit_files` and `check_timing_model` pass on r1 (`insertion_delay` fails, below), and `make
+  signoff` completes whole on this machine at 8 threads.
+- `runs/signoff.csv` renewed from r1 with `--record`.
 
 Open (each a row of `signoff/pending`):
 
-- Routing, DRC, LVS and parasitics: five clock spine nets are open. The
-  clock-tree stage gave the spine a rule of twice the width and spacing,
-  and the detailed router left those nets in pieces without a marker. The
-  rule is taken off in `flow/cts.tcl` after close-1; the next run has not
-  been made.
-- Hold at every corner (-0.082 ns at ff) and port-register skew (0.943 ns at
-  ss) at the SRAM capture registers: removing the tree builder's root
-  buffers below the taps took more levels from the group taps than from the
-  engine taps.
-- Setup at ss misses by 0.233 ns on 69 paths inside the engine's factor
-  step; the input-stage misses of eco-4 are gone.
-- Core clock insertion delay 3.751 ns at ss against 3.5 ns (eco-4: 3.845).
-  `ring_clk` reaches 3.325 ns against the 5.0 ns that the floorplan page
+- Setup at ss misses by 0.335 ns on 43 endpoints (6.64 ns in all), on paths
+  from the lanes' second stage, the sequencer and the engine's view
+  registers into the state registers and the lanes' first stage. Global
+  routing's two setup repairs reach -0.230 ns, its antenna diodes cost
+  0.235 ns, and the ECO's sizing reaches -0.232 ns before its route and
+  -0.334 ns after it. A second ECO round (`make eco2 ECO_ROUNDS=2`) stopped
+  on congested guides and is not in the default flow. Four runs (eco-3,
+  eco-4, close-1, r1) have not closed it.
+- Core clock insertion delay 3.937 ns at ss against 3.5 ns (close-1: 3.751
+  ns with five spine nets open). Each level of the local trees takes 0.43 to
+  0.59 ns at ss, and gated registers come a gate's delay after ungated ones.
+  `ring_clk` reaches 3.535 ns against the 5.0 ns that the floorplan page
   derives from the ring interface.
-- Slew at ss (182 pins, eco-4: 809), on nets whose diodes the ECO's antenna
-  rounds added after its last repair, and 4 antenna nets.
-- Reset order: with both resets together at their minimum lengths, the core
-  can leave reset before the ring node's reset takes effect and take the
-  ring side's powered-up state as its first set. The cold start of the
-  `ring` run fails for one start state (16 of 200 in a sweep) and stays in
-  as a listed miss; on the netlist all four cold starts fail. The interface
-  page requires `rst_n` to stay low until `ring_rst_n` has been low for 4
-  `ring_clk` cycles; the block does not enforce it yet. Coverage and mutant
-  figures therefore come from a copy with that run's start state changed:
-  99.09% of lines, 95.95% of branches, mutants 28 of 30 and 19 of 20.
+- Slew at ss: 24 pins over 0.75 ns, on nets whose drivers have no stronger
+  cell of their kind or that the last antenna rounds loaded; 0 at tt and ff.
+- Antennas: 2 nets on met1 at wire buffers (ratio 662 against 400).
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
   (output error -7.62, -7.61 and -7.72 dB against -24.09, -23.06 and
@@ -124,8 +126,8 @@ Open (each a row of `signoff/pending`):
   0.5 dB allowed (`doc/accuracy.rst`, review rows F1 to F4).
 - The cell count is 2.2 times the mission's estimate of 37,000; the plan is
   corrected to the freeze's count (`doc/specification.rst`, RTL freeze).
-- CI takes about 22 minutes against the aim of 20 (8e47067); global
-  placement alone takes 17 to 20 of them.
+- CI passed in 20.5 minutes on a clean checkout of 2460d6e, against the aim
+  of 20; global placement takes most of it.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -136,34 +138,51 @@ The test command, which CI runs on a clean checkout:
     make -j8 ci
 
 It checks that the committed cases match the model, runs the model's
-self-checks and the engine's unit test, checks that the two kits' design
-files differ only under `rtl/KIT` and `constraints/KIT`
-(`scripts/check_kit_files.py`), runs `signoff run --only
-lock,design,bench,coverage,mutants` on `ccic` and `--only lock,design,bench`
-on `ccic_ihp`, takes `ccic` through synthesis, floorplan, power grid and
-global placement with the CI checks (unconstrained endpoints, constraints
-that match nothing, illegal macros, unconnected supplies), runs `signoff run
---early` on the placed `ccic` and on the synthesized `ccic_ihp`, and holds
-the placed design to the floorplan and scan targets
-(`scripts/check_floorplan.tcl`). With the failing cold start listed, the
-bench, coverage and mutant checks end OPEN rather than PASS, and coverage and
-mutants give no figures. A clean-checkout run of 8e47067 took 22 minutes
-(17 of them in global placement, which no setting of CI shortens), against
-the aim of 20.
+self-checks, the engine's unit test and the unit tests of the ring node and
+the configuration crossing, checks that the two kits' design files differ
+only under `rtl/KIT` and `constraints/KIT` (`scripts/check_kit_files.py`),
+runs `signoff run --only lock,design,bench,coverage,mutants` on `ccic` and
+`--only lock,design,bench` on `ccic_ihp`, sweeps the cold starts of the four
+reset runs over 200 random start states each (`make cold-start-sweep`),
+takes `ccic` through synthesis, floorplan, power grid and global placement
+with the CI checks (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies), runs `signoff run --early` on the
+placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed design
+to the floorplan and scan targets (`scripts/check_floorplan.tcl`). A CI run
+on a clean checkout of 2460d6e passed in 1,229 s (20.5 minutes), against the
+aim of 20; global placement takes most of it.
 
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
 
-    make signoff THREADS=8 VIEW_RUN=close-1
+    make signoff THREADS=8 VIEW_RUN=r1
 
 It runs `signoff run signoff/ccic.toml` (both modes, all three corners)
 alone at `THREADS`, then the RTL and netlist checks of
 `signoff/ccic_ihp.toml` (the IHP reference has no layout) and the project's
 own scripts side by side, each with its own log in `build/signoff/`; every
 own script ends with PASS or FAIL (`build/signoff/own_checks.txt`).
-`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` from the run. close-1
-took about three hours from a clean clone (two hours, with one restart of global routing after a fix for the flow, 61 minutes, 37 of them the sky130 run for the
-sign-off).
+`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` from the run. In r1 the stages took about two hours when run straight
+(placement 16 minutes, detailed routing 32, the ECO round 33, global routing
+20), and the sign-off 55 minutes (the sky130 run 38 of them); with the
+restarts after the flow's fixes, r1 took about four and a half hours from
+the clone to the end of its sign-off.
+
+## Hand-off views
+
+`make views` (part of `make signoff`) writes into `build/ccic/views/`, from
+the final database: the GDS, the abstract LEF (pins and obstructions on met1
+to met4, power on met5), the final netlist, SPEF at the max, nominal and min
+rules, a Liberty timing model at ss, tt and ff (each written in a session
+with only its own corner loaded, from constraints without driving cells),
+and a stand-alone SDC for each mode at each corner with the port delays
+measured on the layout. The pin table (`flow/pin_table.rst`, written by
+`make pin-table` from the final database) stands next to the team-written
+pin order in `flow/pin_order.cfg`, which stays the source. `make
+check-timing-model` (also run by `make signoff`) compares the Liberty models
+with flat timing of the block at ss, tt and ff within 0.050 ns. The
+integration notes (`doc/integration.rst`) give the clock insertion delay,
+input hold, power, IR drop, feed points and the resets for the integrator.
 
 Other targets:
 
@@ -172,9 +191,10 @@ Other targets:
 | `make synth`, `make ihp-synth` | synthesis for each kit, `build/ccic/synth.v`, `build/ccic_ihp/synth.v` (the IHP netlist without ABC's buffers) |
 | `make floorplan pdn place repair` | the team's stages, `build/ccic/1_floorplan.odb` to `4_repair.odb` |
 | `make cts` | the clock spine, gate cloning and local trees, repair with propagated clocks, `5_cts.odb` |
-| `make grt droute` | global routing with repair and antennas (`6_grt.odb`), fill and detailed routing (`7_route.odb`) |
-| `make eco finish gds` | sizing on extracted parasitics and a route of the changed nets (`8_eco.odb`), the final database, netlist and SPEF at three extraction rules, the GDS |
-| `make views` | the hand-off views in `build/ccic/views/` (GDS, LEF, netlist, SPEF, Liberty and SDC for each mode at ss, tt and ff, pin table) |
+| `make grt droute` | global routing with two setup repairs, hold repair and antennas (`6_grt.odb`), fill and detailed routing (`7_route.odb`) |
+| `make eco` | the ECO round on the routed database, on parasitics extracted from it: slew by upsizing drivers, setup by sizing, hold, a route of the changed nets and up to three antenna rounds (`8_eco.odb`); `make eco2 ECO_ROUNDS=2` adds a second round on the first round's result (`8_eco_2.odb`), which stopped on congested guides in r1 and is not in the default flow |
+| `make finish gds` | the final database, netlist and SPEF at three extraction rules, the GDS |
+| `make views` | the hand-off views in `build/ccic/views/` |
 | `make check-timing-model` | the Liberty models against flat timing of the block, at ss, tt and ff |
 | `make integration-figures` | the integration notes' figures from the views and the sign-off report |
 | `make pin-table` | `flow/pin_table.rst` from the final database |
@@ -186,7 +206,8 @@ Other targets:
 | `make ihp-timing` | setup and hold of the IHP netlist at slow and fast, both modes, without wires |
 | `make cells-by-unit`, `make cell-breakdown` | cells by unit from hierarchical synthesis; placed cells by origin |
 | `make cases` | the test cases from the model |
-| `make engine-test` | the engine's own bit-exact unit test (in CI) |
+| `make engine-test`, `make unit-test` | the engine's bit-exact unit test; the unit tests of the ring node and the configuration crossing (both in CI) |
+| `make cold-start-sweep` | the cold starts of the four reset runs over 200 start states each (in CI) |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 A stage reruns only when the content of its inputs or settings changes.
@@ -211,11 +232,16 @@ kits (`$PDK_ROOT`), and rumur for `make model`.
 | `flow/` | the stages after synthesis, the pin order and the generated pin table, the make rules |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact model, stimulus, case writer, slot-table generator, accuracy runs, Murphi models |
-| `tests/` | cases written by the model, the engine and unit tests, the model's self-checks, the mutant arguments |
+| `tests/` | cases written by the model, the engine and unit tests, the cold-start sweep, the model's self-checks, the mutant arguments |
 | `scripts/` | the project's own checks and report scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `designs/` | the design files that sign-off reads |
 | `doc/` | specification, interface, engine, sequencer, protocol, floorplan, accuracy, verification, integration notes, IHP reference, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The figures above come from run close-1: a clean clone of 7884ffd with an empty build folder, brought forward to f78558d before global routing and to 2627387 before the sign-off (no input of an earlier stage changed, so no stage ran twice). Later commits take the spine's non-default rule off, record the run and change documents only; the next `make` reruns the flow from the clock tree. A clean-checkout CI run of 8e47067 (`.ci/run`, empty HOME) passed in 22 minutes; the later commits change only documents, records, the pending list and the pin table.
+The figures above come from run r1 (release 1.0): a clean clone of ee73d5a
+with an empty build folder, brought forward to 5fe10fd before its sign-off.
+Later commits change documents, records, the pending list's reasons and the
+pin table's heading only. A CI run on a clean checkout of 2460d6e passed in
+1,229 s; the commits since then add the unit tests and the cold-start sweep
+to CI, which run beside global placement.
