@@ -126,8 +126,8 @@ Open (each a row of `signoff/pending`):
   0.5 dB allowed (`doc/accuracy.rst`, review rows F1 to F4).
 - The cell count is 2.2 times the mission's estimate of 37,000; the plan is
   corrected to the freeze's count (`doc/specification.rst`, RTL freeze).
-- CI passed in 20.5 minutes on a clean checkout of 2460d6e, against the aim
-  of 20; global placement takes most of it.
+- CI took 21.5 minutes on a clean checkout of 75ecbd2, against the aim of
+  20; global placement takes most of it.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -148,9 +148,10 @@ takes `ccic` through synthesis, floorplan, power grid and global placement
 with the CI checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the
 placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed design
-to the floorplan and scan targets (`scripts/check_floorplan.tcl`). A CI run
-on a clean checkout of 2460d6e passed in 1,229 s (20.5 minutes), against the
-aim of 20; global placement takes most of it.
+to the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run of
+`.ci/run` with an empty HOME on a clean checkout of 75ecbd2 passed in 21.5
+minutes (1,288 s), against the aim of 20; global placement takes most of it,
+and the unit tests and the cold-start sweep run beside it.
 
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
@@ -242,6 +243,5 @@ kits (`$PDK_ROOT`), and rumur for `make model`.
 The figures above come from run r1 (release 1.0): a clean clone of ee73d5a
 with an empty build folder, brought forward to 5fe10fd before its sign-off.
 Later commits change documents, records, the pending list's reasons and the
-pin table's heading only. A CI run on a clean checkout of 2460d6e passed in
-1,229 s; the commits since then add the unit tests and the cold-start sweep
-to CI, which run beside global placement.
+pin table's heading only. `.ci/run` on a clean checkout of 75ecbd2 passed in
+21.5 minutes.
