@@ -142,7 +142,11 @@ ENGINE_ROOTS ?= 2
 TAP_CLUSTER ?= 6
 TAP_DIAMETER ?= 400
 REGION_CLUSTER ?= 10
-REGION_DIAMETER ?= 150
+# 300 um, not 150: with 150 the sparse macro groups gave regions of one gate
+# copy, which even the smallest inverter could not slow to the others (trial
+# tree on tr1's placement: 0.49 ns of spread at ss on estimates; 0.40 ns
+# with 300, and 0.39 ns with the low-power inverters in the chain)
+REGION_DIAMETER ?= 300
 LEAF_CLUSTER ?= 16
 LEAF_DIAMETER ?= 50
 # Cell of each level of clk's tree; every clock pin must see an even number
@@ -165,7 +169,7 @@ HOLD_MARGIN ?= 0.05
 CTS_SETUP_MARGIN ?= 0.3
 CTS_SETTINGS = $(MAX_WIRE_LENGTH) $(ENGINE_COLUMNS) $(ENGINE_ROOTS) $(TAP_CLUSTER) $(TAP_DIAMETER) $(REGION_CLUSTER) $(REGION_DIAMETER) $(LEAF_CLUSTER) $(LEAF_DIAMETER) $(ENTRY_CELL) $(GROUP_ROOT_CELL) $(REPEATER_CELL) $(ENGINE_ROOT_CELL) $(COLUMN_CELL) $(TAP_CELL) $(REGION_CELL) $(LEAF_BUFFER) $(CTS_INNER_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(GATE_CLUSTER) $(GATE_DIAMETER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN)
 cts: $(FLOW_BUILD)/5_cts.odb
-$(FLOW_BUILD)/sums/cts.sum: $(FLOW_BUILD)/4_repair.odb flow/cts.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
+$(FLOW_BUILD)/sums/cts.sum: $(FLOW_BUILD)/4_repair.odb flow/cts.tcl flow/clock_balance.tcl flow/setup.tcl constraints/sky130/func.sdc FORCE
 	$(call content_sum,$(CTS_SETTINGS))
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/sums/cts.sum
 	$(call run_stage,cts)
