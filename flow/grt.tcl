@@ -39,8 +39,16 @@ set reports $build/reports
 file mkdir $reports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete -force $reports/6_grt_congestion.rpt
+# -resistance_aware: without it the router laid the tree's long nets on met1
+# and met2 though clock nets are kept to met3 and met4 (a global route of
+# r2's tree: the west channel repeater's net 597 um of met1 and 733 um of
+# met2, an engine root's 1,031 um of met1; on tr1's route the east group
+# root's net had 969 um of met1 and 2,340 ohm against the west one's 646 ohm,
+# which moved the two macro groups 0.3 ns apart on extraction). With it, the
+# same nets keep only their pin stacks below met3, with no overflow either
+# way.
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_grt_congestion.rpt \
-  -allow_congestion -verbose
+  -allow_congestion -verbose -resistance_aware
 
 proc timing_line {label} {
   foreach corner {slow fast} {
@@ -75,7 +83,7 @@ proc legalise_and_route {} {
   detailed_placement -max_displacement $legal_reach
   check_placement -verbose
   file delete -force $reports/6_grt_congestion.rpt
-  global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt -resistance_aware
 }
 
 # First repair on the routed estimates, wires cut at MAX_WIRE_LENGTH
