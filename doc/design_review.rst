@@ -528,3 +528,231 @@ column.
      - holds
      - None
      - ``model/ccic_cases.py --check`` (20 cases, none stale), ``limits``
+
+Review of the tree's balancing and resistance-aware routing
+-----------------------------------------------------------
+
+The balancing of 4449b40 (its cap at the latest clock pin, the low-power
+inverters and 300 um regions) and the resistance-aware global routing of
+222aa97 were reviewed by reading both commits and the router's source, and
+by timing trial c9 (the tree of 4449b40 on tr1's repaired placement)
+against 90146cc's tree on the same placement at ss, tt and ff, one corner a
+session on placement estimates, before and after the stage's repair. No
+route was run for the review. Rows whose fix has landed say so in the fix
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - T12
+     - Hold at ff with low-power region drivers. Trial c9 (the tree of 4449b40
+       on tr1's repaired placement) was timed against 90146cc's tree on the
+       same placement, one corner per session on placement estimates, with the
+       fitted wire RC at ss and the platform's at tt and ff. In c9, 14 of the
+       354 region drivers are clkinvlp_4 (196 clock pins, all in engine columns
+       2, 6 and 7), none is clkinvlp_2, and no macro-group region has a
+       low-power cell, because the 300 um regions already merged the
+       single-copy regions there. The kit's tables slow clkinvlp_4 and
+       clkinvlp_2 from ff to ss by 3.1 to 3.2 times at 30 to 60 fF, and the
+       clkinv cells, clkbuf_16 and the delay cells by 2.6 to 2.9 times. The
+       mean arrival of c9's clock pins is 2.50 times as late at ss as at ff,
+       and 2.57 times below clkinvlp_4. The pins below clkinvlp_4 sit at the
+       mean at ss (-0.002 ns) but 0.032 ns before it at ff and 0.031 ns at tt,
+       while the pins below clkinv_2 and clkinv_4 stay within 0.01 ns of the
+       mean at every corner. Before the stage's repair the closest
+       register-to-register hold path at ff is +0.062 ns (a scan path from
+       engine column 3 to column 4, with no low-power cell), against +0.081 ns
+       in 90146cc's tree. The closest path through a low-power region is +0.111
+       ns. After the repair the registers keep +0.062 ns and the ports reach
+       +0.088 ns. The spread is 0.185 ns at ff and 0.257 ns at tt (90146cc's
+       tree 0.220 and 0.339 ns). The run record (Balancing after tr1) credits
+       the low-power cells with 11 ps at ss (c3 0.396 ns, c8 0.385 ns).
+     - holds
+     - None for hold, which the stage's repair with 0.05 ns of margin covers as
+       in T3. The low-power cells gain 11 ps at ss and lose about 30 ps at ff
+       and tt on their own regions, so they can leave the chain, or the
+       balancing can read the ff arrival too.
+     - c9 timed at ss, tt and ff on placement estimates. Sign-off ``slack`` at
+       ff on extraction, open.
+   * - T13
+     - Clock-pin slew and gate copies with 300 um regions. The balancing now
+       reads the slew at every pin of a net, so the 0.5 ns limit applies at the
+       farthest gate copy of a resized region driver. In c9 at ss the region
+       nets reach 0.498 ns and the gate copies' ``CLK`` pins range from 0.147
+       to 0.498 ns (median 0.300 ns), against 0.058 to 0.489 ns (median 0.292
+       ns) in 90146cc's tree. A copy's delay from ``CLK`` to its registers
+       rises from 0.403 ns at 0.1 to 0.2 ns of input slew to 0.454 ns at 0.4 to
+       0.5 ns, and spans 0.318 to 0.549 ns (90146cc's tree 0.296 to 0.549 ns),
+       so its variation did not grow. At tt the worst clock pin is 0.132 ns in
+       both trees, within 150 ps. At ss, 16 register clock pins below gate
+       copies (``u_output.entry``) reach 0.239 ns, over the 0.22 ns that T1's
+       fix gives, in both trees, because gate copies are never resized and
+       their nets are never read.
+     - holds
+     - None at tt. State in the floorplan page that the 0.22 ns at ss applies
+       to the nets of leaf buffers only.
+     - c9 timed at ss and tt on placement estimates. ``make insertion-delay``
+       and sign-off ``clocks`` on a routed trial, open, since the 300 um region
+       nets are not yet extracted.
+   * - T14
+     - Inner slew. A driver that keeps its largest cell is never resized, so
+       its slew is never read. In c9 at ss the nets of ``clk_column_4`` to
+       ``clk_column_6`` reach 0.631 to 0.668 ns and those of the two group
+       roots 0.572 and 0.604 ns, over ``CTS_INNER_SLEW`` (0.5 ns), as in
+       90146cc's tree. Every pin is within the SDC's 0.75 ns, so
+       ``CTS_INNER_SLEW`` limits only the cells that balancing makes smaller.
+     - low
+     - Report every inner net's slew after balancing against
+       ``CTS_INNER_SLEW``, or name the setting as a limit on downsizing.
+     - ``make insertion-delay`` (0.75 ns only)
+   * - T15
+     - The cap on the latest pin. A level's target is its latest sink mean and
+       its cap is its latest pin, and in c9 the region level's cap lies only
+       0.017 ns above its target. A region can reach the target only if its own
+       latest pin is within 0.017 ns of its own mean, which 297 of the 345
+       regions more than 20 ps early are not (median spread inside a region
+       0.084 ns). The cap, not the 20 ps tolerance, therefore stops the loop,
+       and the regions end a median 0.101 ns and at most 0.310 ns below the
+       target. 14 regions with a pin within 10 ps of the latest cannot move at
+       all, though their means are 0.04 to 0.17 ns early. Below a region only
+       leaf buffers are resized, while 6,419 of the 7,789 clock pins hang on
+       gate copies that keep their size, so a gated region that the cap holds
+       stays early (2 of the 14 are wholly gated). c9's earliest pin (2.573 ns)
+       and latest pin (2.958 ns) are both gated. The cap does not move the
+       latest pin later (2.958 ns against 2.969 ns in 90146cc's tree). Each of
+       the seven calls allows 5 ps over it. The step from clkinv_1 to
+       clkinvlp_4 raises the input load from 3.1 to 8.5 fF, which by the kit's
+       table moves the other regions on a clkbuf_8 tap about 9 ps later at ss
+       without a check against the cap. The chain is not monotonic either,
+       since at ss clkinvlp_4 is faster than clkinv_1 above about 15 fF (0.392
+       against 0.416 ns at 30 fF), so that step helps only lightly loaded
+       regions. The rest of the logic is sound: a candidate is kept only when
+       it comes closer, a break restores the best cell, and a candidate over
+       the target by more than 10 ps ends the search. After the stage's repair
+       c9 spans 2.544 to 2.958 ns at ss (0.414 ns), against the 0.385 ns that
+       4449b40 gives for the tree.
+     - medium
+     - Balance a level by its latest pins (target equal to the cap), or aim
+       each driver at the cap less its own spread, and log the spread left at
+       each level (T2). Let the leaf pass resize gate copies between sdlclkp_2
+       and sdlclkp_4 within the leaf slew. After a swap that raises the input
+       load, check the cap on the parent's other subtrees.
+     - c9's stage log (``balance:`` and ``cts: level`` lines). ``make
+       insertion-delay`` on a routed trial, open.
+   * - T16
+     - What ``-resistance_aware`` changes in a full global route. In the
+       router's source (FastRoute, ``updateSlacks`` and ``assignEdge``, which
+       the installed build contains), the option marks every clock net and
+       every net with a non-default rule that is longer than 3 gcells, and 15%
+       of the constrained nets with negative slack, ranked by slack,
+       resistance, fanout and length. Signal nets with positive slack keep
+       their layers. A marked net pays a wire cost by its layer's resistance
+       and a via cost. The platform's layer RC gives met1 and met2 0.893 ohm/um
+       and met3 and met4 0.157 ohm/um, so marked nets climb to met3 and met4.
+       The clock layer range stays a soft limit. Where no layer in a net's
+       range has a free track on a gcell edge and the design has no 2D
+       overflow, the router lowers that net's minimum layer for the rest of its
+       edges. This is the likely cause of the met1 runs on the tree that the
+       run record (Balancing after tr1) leaves unexplained, and the option
+       lowers its chance without removing it.
+     - medium
+     - Describe the option in ``flow/grt.tcl`` as a priority for the tree, not
+       a guarantee. After each global route, report the met1 and met2 length of
+       every net of the tree and fail on any beyond its pin stacks. Done: the comment in ``flow/grt.tcl`` now calls the option a priority and the range a soft limit; the check of met1 and met2 lengths is not written.
+     - open (no routed trial with the option has finished)
+   * - T17
+     - Incremental routes. In an incremental route the same code marks every
+       rerouted constrained net longer than 3 gcells, whatever its slack (100%
+       of them, positive slack included). With 222aa97 the three legalising
+       routes of the global-routing stage and the ECO's route therefore lift
+       every net they reroute toward met3 and met4, which the full route does
+       not do for the same nets. The ECO sizes on the extracted parasitics of
+       the old routes, and its changed nets then come back on other layers with
+       more vias, so the timing that the sizing saw is not the one that the ECO
+       leaves. The message of 222aa97 says only that the ECO's route takes the
+       same option. No trial has run the ECO with it.
+     - medium
+     - Route the incremental sets without the option, or measure the ECO's
+       changed nets by layer, via count and slack against a run without it
+       before keeping it there. Done for the ECO: its route runs without the option again. The global-routing stage keeps it in its legalising routes, which trial tr2 ran.
+     - open (a routed trial through the ECO, then sign-off ``routing``,
+       ``antenna`` and ``slack``)
+   * - T18
+     - Wire RC, antennas, run time and repeatability. The placement wire RC at
+       ss in ``flow/setup.tcl`` (1.35 ohm/um for signals, 0.48 ohm/um for
+       clocks) was fitted to r1's extraction, in which tree nets partly ran on
+       met1. With the tree on met3 and met4 the clock fit is pessimistic, and
+       the tree is balanced on it. met3 and met4 are 0.8 um thick and met1 and
+       met2 0.35 um under the same side-area ratio (400 without diffusion), so
+       a run moved up has 2.3 times the side area per um on its layer. Whether
+       the driver's diffusion protects it depends on the order in which the
+       net's layers close, so the effect on antennas cannot be read from the
+       documents. The comparison routes behind 222aa97, which no run record
+       holds, took 3 min 19 s with the option against 2 min 05 s without it on
+       r2's tree (2 threads), with 668,145 against 668,265 vias and 0.07% less
+       wire. On a second tree database the option gave the same via count and
+       wire length at 2 and 3 threads, and the route without it the same at 2
+       and 4 threads. A full route with the option also reads every net's slack
+       before layer assignment. The router's log does not say how many nets
+       were marked.
+     - medium
+     - Fit the clock and signal RC again on the first routed trial with the
+       option (the correlation table of G3). Record the comparison routes in
+       the run record with their thread counts.
+     - open
+   * - T19
+     - The floorplan page (Clock tree) was not changed with 4449b40. It still
+       gives regions within 150 um, inverters down to clkinv_2, balancing of a
+       driver's output against the latest of its level, and log lines ``cts:
+       balanced``. The flow now uses 300 um, goes on to clkinvlp_2, balances
+       the sinks' mean under a cap on the latest pin, and prints ``balance:``,
+       which ``make``'s stage filter (lines that begin with the stage's name)
+       no longer shows.
+     - medium
+     - Update the page with the regions, the cell chain, the cap and the log
+       lines, and print the balancing lines as ``cts:``. Done: the page gives the 300 um regions, the cell chain, the cap and the log lines, and the balancing prints ``cts: balanced`` again.
+     - none (documents)
+   * - T20
+     - Polarity. clkinvlp_4 and clkinvlp_2 are inverters, and every check
+       matches them (``*clkinv*`` in the balancing's edge walk, in the stage's
+       check of odd inverter counts and in ``scripts/tree_levels.tcl``). In c9
+       every clock pin of ``clk`` sees two inverters (7,251 pins) or four (538
+       pins).
+     - holds
+     - None
+     - the stage's own check (T7)
+   * - T21
+     - Settings and naming. ``REGION_DIAMETER`` and ``CTS_INNER_SLEW`` are in
+       the stage's checksum, and ``flow/clock_balance.tcl`` is among its
+       inputs, so a change rebuilds the stage. ``flow/cts.tcl`` still defaults
+       ``REGION_DIAMETER`` to 150, so the stage run outside ``make`` builds the
+       old regions. ``CTS_BALANCE`` changes the tree but is not in the
+       checksum. ``flow/clock_balance.tcl`` repeats the stage's ``output_of``
+       as ``tree_output`` and its gate cell as ``balance_gate_master``. Gate
+       copies are entered in ``::tree_masters`` but never balanced, so that
+       list and ``balance_gate_master`` have no effect.
+     - low
+     - One default for ``REGION_DIAMETER``, ``CTS_BALANCE`` in the checksum,
+       one output procedure, and the gate-copy list removed or used by the leaf
+       pass (T15). Done: one default (300 um), ``CTS_BALANCE`` removed (balancing always runs), the stage's ``output_of`` used, the gate-copy list removed.
+     - none (flow scripts)
+   * - T22
+     - Style and record. ``flow/clock_balance.tcl`` opens with 18 lines that
+       summarise its steps, and several procedures have no comment. That
+       summary calls the low-power inverters slower than clkinv_1, which holds
+       only below about 15 fF (T15), and says that nets to register clock pins
+       keep 0.22 ns at ss, which gate-copy nets do not (T13). The comment on
+       ``REGION_DIAMETER`` in ``flow/flow.mk`` strings its figures with a colon
+       and a semicolon. The comment in ``flow/grt.tcl`` says that clock nets
+       are kept to met3 and met4, which the router treats as a soft limit
+       (T16). The global routes that justify 222aa97 are in no run record.
+     - low
+     - A title line for the file, the method in the floorplan page, plain
+       comments, and a short run record of the comparison routes. Done for the file's opening, its comments and the ``REGION_DIAMETER`` comment; the comparison routes are in the run record (Balancing after tr1).
+     - none (documents)

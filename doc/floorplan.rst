@@ -377,7 +377,7 @@ below the port. The tree builder makes only the tree of ``ring_clk``.
    * - 5, regions
      - ``clk_region_*``
      - clkinv_8
-     - centre of at most 10 leaves within 150 um of one branch
+     - centre of at most 10 leaves within 300 um of one branch
    * - 6, leaves
      - ``clk_leaf_*`` or a clock-gate copy
      - clkbuf_8 or sdlclkp_4
@@ -409,19 +409,33 @@ and the test enable, so the function is unchanged. With 16 registers within
 specification allows at tt; with 8 within 50 um none did (runs eco-1 and
 eco-4).
 
-The tree is then balanced at ss on placement estimates, from the roots down.
-A driver whose output is earlier than the latest of its level is made
-smaller, and after clkbuf_2 a clock delay cell of the same drive
-(clkdlybuf4s15_2 to clkdlybuf4s50_2) takes its place, until it is within
-20 ps of the latest. Inverters go down to clkinv_2. A smaller clock gate is no
-slower at these loads, so gates keep their size and a gated register's
-arrival is set by its region. Regions and leaves get
-a second pass, because a smaller cell loads its parent less. Nets to
-register clock pins keep their slew within 0.22 ns at ss: the slew at tt is
-about 0.63 of that at ss, and the specification allows 150 ps at tt. The
-constraints are read again after balancing, so that the port budgets of the
-repair that follows count from the balanced tree's mean arrival. The stage log gives the arrival at every level before and after
-balancing (``cts: level`` and ``cts: balanced``).
+The tree is then balanced at ss on placement estimates, from the roots down
+(``flow/clock_balance.tcl``). At each level, a driver whose clock pins
+arrive earlier on average than those of the level's latest driver is made
+smaller, one driver at a time with its nets estimated again, until its
+mean is within 20 ps of the latest. After clkbuf_2 a clock delay cell of
+the same drive (clkdlybuf4s15_2 to clkdlybuf4s50_2) takes its place, and
+after clkinv_1 the low-power inverters clkinvlp_4 and clkinvlp_2. A driver
+is not made smaller once any clock pin below it would end after the
+level's latest pin, or once its net's slew at any pin would exceed 0.5 ns
+(0.22 ns for leaf buffers) at ss. The slew at tt is about 0.63 of that at
+ss, and the specification allows 150 ps at clock pins at tt. A smaller clock
+gate is no slower at these loads, so gate copies keep their size and a gated
+register's arrival is set by its region. Regions and leaves get a second
+pass, because a smaller cell loads its parent less. Regions are clustered
+within 300 um rather than 150 um, since in the sparse macro groups the
+smaller regions held a single gate copy that even the smallest inverter
+could not slow to the others. The constraints are read again after
+balancing, so that the port budgets of the repair that follows count from
+the balanced tree's mean arrival. The stage log gives the arrival at every
+level after balancing (``cts: level``) and each level's balancing
+(``cts: balanced``).
+
+Because the balancing sees placement estimates, it relies on the tree's
+long nets being routed where the estimates assume. Global routing is
+therefore resistance-aware, so that these nets get met3 and met4 first: the
+clock layer range alone left an engine root's net on 1,031 um of met1 in a
+global route of r2's tree.
 
 ``make insertion-delay`` measures the delay at every register and macro clock
 pin, at each corner and in each mode, in a session with one corner loaded,

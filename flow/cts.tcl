@@ -293,7 +293,7 @@ puts "cts: $leaves leaf buffers for [expr {[llength [sinks $clock_net]] - 1}] si
 set region_master [$db findMaster [setting REGION_CELL sky130_fd_sc_hd__clkinv_8]]
 set tap_master [$db findMaster [setting TAP_CELL $buffer]]
 set region_cluster [setting REGION_CLUSTER 10]
-set region_diameter [expr {[setting REGION_DIAMETER 150] * $dbu}]
+set region_diameter [expr {[setting REGION_DIAMETER 300] * $dbu}]
 set tap_cluster [setting TAP_CLUSTER 6]
 set tap_diameter [expr {[setting TAP_DIAMETER 400] * $dbu}]
 dict for {branch pins} $leaf_pins {
@@ -431,13 +431,13 @@ proc clock_report {label} {
       $label $corner $wns $tns $hold $hold_tns]
   }
 }
-# Balance the core clock's tree on placement estimates (flow/clock_balance.tcl)
+# Balance the tree by resizing its drivers. Leaf nets keep 0.22 ns at ss,
+# since the slew at tt is about 0.63 of that at ss and the specification
+# allows 150 ps at clock pins. A smaller clock gate is no slower at these
+# loads, so gate copies keep their size.
 source flow/clock_balance.tcl
-set inner_slew [setting CTS_INNER_SLEW 0.5]
-if {[setting CTS_BALANCE 1]} {
-  balance_clock_tree $inner_slew 0.22
-  read_tree_constraints
-}
+balance_clock_tree [setting CTS_INNER_SLEW 0.5] 0.22
+read_tree_constraints
 
 clock_report "after the tree"
 

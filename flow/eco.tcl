@@ -282,8 +282,7 @@ puts "eco: [dict size $dirty] nets to route again, $destroyed of them had wires"
 # congested: in the release run's second round the 71 changed nets met an
 # edge that the first round's routing had filled (GRT-0116), and the router's
 # markers are counted below
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt \
-  -resistance_aware
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 
 set_thread_count [setting ROUTE_THREADS 8]

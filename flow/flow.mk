@@ -142,10 +142,8 @@ ENGINE_ROOTS ?= 2
 TAP_CLUSTER ?= 6
 TAP_DIAMETER ?= 400
 REGION_CLUSTER ?= 10
-# 300 um, not 150: with 150 the sparse macro groups gave regions of one gate
-# copy, which even the smallest inverter could not slow to the others (trial
-# tree on tr1's placement: 0.49 ns of spread at ss on estimates; 0.40 ns
-# with 300, and 0.39 ns with the low-power inverters in the chain)
+# Regions of 150 um left single gate copies in the sparse macro groups,
+# which even the smallest inverter could not slow to the others
 REGION_DIAMETER ?= 300
 LEAF_CLUSTER ?= 16
 LEAF_DIAMETER ?= 50

@@ -39,14 +39,12 @@ set reports $build/reports
 file mkdir $reports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete -force $reports/6_grt_congestion.rpt
-# -resistance_aware: without it the router laid the tree's long nets on met1
-# and met2 though clock nets are kept to met3 and met4 (a global route of
-# r2's tree: the west channel repeater's net 597 um of met1 and 733 um of
-# met2, an engine root's 1,031 um of met1; on tr1's route the east group
-# root's net had 969 um of met1 and 2,340 ohm against the west one's 646 ohm,
-# which moved the two macro groups 0.3 ns apart on extraction). With it, the
-# same nets keep only their pin stacks below met3, with no overflow either
-# way.
+# Resistance-aware, so that the tree's long nets get met3 and met4 first.
+# The clock layer range alone did not hold them there: a global route of
+# r2's tree laid an engine root's net on 1,031 um of met1, and on tr1's route
+# the east group root's net ran 969 um on met1 (2,340 ohm against the west
+# root's 646 ohm), which moved the two macro groups 0.3 ns apart. The range
+# stays a soft limit where no track is free on its layers.
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_grt_congestion.rpt \
   -allow_congestion -verbose -resistance_aware
 

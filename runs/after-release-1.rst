@@ -210,6 +210,148 @@ below was not in it. Hold at ff holds with the 0.05 ns uncertainty
 stage into the state registers, launched 0.43 ns after their capture, so
 the spread still falls on the critical paths.
 
+Balancing after tr1
+~~~~~~~~~~~~~~~~~~~
+
+Where the spread sat. The clock pins of 90146cc's tree on tr1's placement
+(placement estimates at ss, 5_cts.odb of that tree), grouped by the region
+driver above them: the regions' mean arrivals ranged from 2.506 to
+2.958 ns, while inside a region the pins spread by 0.084 ns at the median
+and 0.170 ns at the 90th percentile. The earliest regions each drove one
+clock-gate copy in the sparse east macro group (capture-gate copies of four
+registers), already at clkinv_1, the end of the inverter chain; the stage's
+own balance line read 2.401 to 2.921 ns for the regions after both passes.
+Balancing by the mean also let the latest pins of a wide subtree pass the
+level's latest pin.
+
+Trials on tr1's repaired placement (``CTS_TREE_ONLY=1``, fitted RC), with
+the sinks from the stage's level report at ss on placement estimates and
+the latest clock-pin slew at tt from the insertion script's session on
+placement estimates (platform RC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from 90146cc
+     - Sinks at ss (ns)
+     - Spread (ns)
+     - Clock-pin slew at tt
+   * - 90146cc
+     - (the tree of tr1's record above)
+     - 2.509 to 2.969
+     - 0.460
+     - 0.132 ns
+   * - t1
+     - inverting taps, buffered regions
+     - 2.695 to 3.298
+     - 0.603
+     -
+   * - t2
+     - buffered entry and regions
+     - 3.242 to 3.611
+     - 0.369
+     -
+   * - t3
+     - regions up to 300 um
+     - 2.562 to 2.979
+     - 0.417
+     -
+   * - c1
+     - no pin past the level's latest
+     - 2.518 to 2.944
+     - 0.426
+     -
+   * - c3
+     - c1 and regions up to 300 um
+     - 2.562 to 2.958
+     - 0.396
+     - 0.132 ns
+   * - c5
+     - c3 and gate copies up to 100 um
+     - 2.555 to 2.910
+     - 0.355
+     - 0.192 ns
+   * - c7
+     - c3 and gate copies up to 70 um
+     - 2.577 to 2.952
+     - 0.375
+     - 0.159 ns
+   * - c8
+     - c3 and clkinvlp_4, clkinvlp_2 after clkinv_1
+     - 2.573 to 2.958
+     - 0.385
+     - 0.132 ns
+
+t1 loaded the engine columns with the taps' inverter inputs, and t2's
+buffered regions added 0.65 ns to every sink. c5 and c7 break the 150 ps
+clock-pin slew at tt. c8 landed in 4449b40 (``flow/clock_balance.tcl``,
+``REGION_DIAMETER`` 300). Before its repair the tree stage still reads about
+-19.7 ns at ss (also in 90146cc's run and in r2): the clock-gate copies share
+the enable and test-enable nets of their gates, loaded by 1,824 copies until
+``repair_design`` buffers them; after the repair the stage reads -0.396 ns
+on tr1's placement.
+
+Balancing again on the extraction (trial eco1). The ECO stage was given the
+same balancing on tr1's routed database before its sizing, with the max-rule
+SPEF: a master swapped in the database keeps the nets' annotation (1,380
+unannotated drivers before and after a swap). By the mean alone the spread
+went from 0.808 to 0.961 ns (latest pin 3.432 ns); with the cap from 0.808
+to 0.851 ns (2.471 to 3.322 ns). The roots and branches, whose nets run up
+to 2 mm, could not be made smaller within the 0.5 ns slew limit (0 and 1
+changed), so the west macro group, 0.35 ns early on the extraction, could
+not be moved. The change did not land.
+
+Why the group sides move on extraction. Per branch (the cell three below
+the port), the mean arrival of tr1's pins moved from the estimates to the
+extraction by -0.19 ns on the west group, +0.11 ns on the east group and
++0.02 to +0.19 ns on the engine columns. The two group roots' nets have the
+same length, but the west one was routed on met3 and met4 (646 ohm at the
+max rules) and the east one ran 969 um on met1 and 224 um on met2
+(2,340 ohm). The global router's guides already had it so (1,042 um of
+met1 in tr1's global route; 193 um of met1 and 317 um of met2 in r2's),
+though the flow sets met3 to met4 for clock nets; the east channel
+repeater's net in r2's global route has 1,235 um of met1 and 62 um of met3.
+The router's clock layer range did not hold on these nets. Global routes
+of r2's tree (5_cts.odb, 2 threads, the stage's layer adjustments) with and
+without ``-resistance_aware``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (met1 / met2 / met3 / met4 in the guides, um)
+     - Without the option
+     - With it
+   * - ``clk_spine_west_1_out``
+     - 597 / 733 / 560 / 219
+     - 54 / 54 / 1,076 / 886
+   * - ``clk_spine_engine_1_out``
+     - 1,031 / 585 / 683 / 129
+     - 36 / 36 / 1,272 / 160
+   * - ``clk_spine_east_1_out``
+     - 382 / 72 / 922 / 667
+     - 54 / 54 / 1,195 / 660
+   * - ``clk_spine_engine_0_out``
+     - 543 / 168 / 817 / 0
+     - 36 / 36 / 1,219 / 52
+   * - Wire length, all nets
+     - 6,547,037 um
+     - 6,542,166 um
+   * - Overflow
+     - 0
+     - 0
+   * - Run time
+     - 2 min 05 s
+     - 3 min 19 s
+
+With the option, the tree's nets keep only their pin stacks below met3.
+222aa97 gives the stage's global route and its legalising routes the
+option; the ECO's route runs without it (review row T17). The range stays a
+soft limit where no track is free on its layers, so the option makes the
+met1 runs less likely rather than impossible (review row T16). The clock
+wire RC at ss was fitted to r1, whose tree partly ran on met1, so it is to
+be fitted again on the first routed trial with the option (review row T18).
+
 Placement parasitics
 --------------------
 

@@ -433,3 +433,25 @@ standard-cell area as placed.
      - 0 markers; antenna 0 nets; slew 0 pins
      -
      - :doc:`closure`
+   * - t1 to t3, c1 to c9
+     - ee73d5a (tr1's repaired placement), tree stage of 4449b40 and its trials
+     - clock tree only, balancing and clustering of the tree (c9 with the stage's repair)
+     -
+     - -0.396 after c9's repair
+     - -33.11
+     - +0.062
+     -
+     -
+     -
+     - :doc:`after-release-1`
+   * - eco1
+     - ee73d5a (tr1's route)
+     - trial: the tree balanced again in the ECO on the max-rule SPEF (not landed)
+     -
+     - -0.889 after the balancing, extracted
+     - -126.17
+     - -0.082
+     -
+     -
+     -
+     - :doc:`after-release-1`
