@@ -225,12 +225,14 @@ $(FLOW_BUILD)/8_eco_2.odb: $(FLOW_BUILD)/sums/eco2.sum
 	@ECO_IN=$(FLOW_BUILD)/8_eco.odb ECO_OUT=$(FLOW_BUILD)/8_eco_2.odb $(STAGE_ENV) $(OPENROAD) flow/eco.tcl \
 	  >$(FLOW_BUILD)/logs/eco_2.log 2>&1; status=$$?; grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/eco_2.log; exit $$status
 
-# The final database comes from the first ECO round unless ECO_ROUNDS=2. In
-# the release run r1 the second round stopped twice: first on GRT-0116
-# (congestion in the incremental global route of its 71 changed nets), and,
-# with congestion allowed, on DRT-0352 (congested guides) in its first antenna
-# round, so it is not part of the default flow
-ECO_ROUNDS ?= 1
+# The final database comes from the second ECO round unless ECO_ROUNDS=1.
+# The first round's routing and diodes move the parasitics that it sized on:
+# in r2 it reached +0.052 ns at ss before its route and -0.099 ns extracted
+# after it, and a second round on that result (trial r2eco) changed 3 cells
+# and 13 nets and ended at +0.053 ns extracted, hold +0.055 ns at ff. In r1,
+# before the ECO's present order, the second round stopped on GRT-0116 and
+# then on DRT-0352 (congested guides) in its first antenna round.
+ECO_ROUNDS ?= 2
 FINISH_IN = $(if $(filter 2,$(ECO_ROUNDS)),8_eco_2.odb,8_eco.odb)
 STAGE_ENV += FINISH_IN=$(FLOW_BUILD)/$(FINISH_IN)
 finish: $(FLOW_BUILD)/final.odb
