@@ -44,11 +44,13 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   # Placement wire RC at the slow corner, fitted to the max-rule extraction of
   # release run r1's routed layout on nets over 100 um or with over four loads.
-  # The platform's values are close to the min rules, so the fast corner keeps
-  # them.
+  # The clock values come from trial tr2 instead, whose tree nets the
+  # resistance-aware global route kept on met3 and met4; r1's tree partly ran
+  # on met1 and gave 0.48 ohm/um. The platform's values are close to the min
+  # rules, so the fast corner keeps them.
   set_wire_rc -corner slow -signal -h_resistance 1.35e-3 -v_resistance 1.35e-3 \
     -h_capacitance 0.226e-3 -v_capacitance 0.192e-3
-  set_wire_rc -corner slow -clock -resistance 0.48e-3 -capacitance 0.207e-3
+  set_wire_rc -corner slow -clock -resistance 0.33e-3 -capacitance 0.200e-3
   # Probe cells have their output on met5, and the low-power cells need a
   # second supply, so repair must not use them
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
