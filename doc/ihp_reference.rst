@@ -81,20 +81,16 @@ those 256 pins. The script fails if any other violation remains.
 Size
 ----
 
-The figures come from ``make ihp-synth`` on the RTL of commit 3160c2a, the
-revision after the freeze that adds a reset on the lanes' tag register,
-``keep`` on their control registers, the ``UCLAMPS`` count and the upper
-clamp on ``LAMBDA``. Run ``make ihp-synth`` again to refresh them. For
-release 1.0 (run r1, RTL ee73d5a, which adds the ring-reset synchroniser of
-the configuration crossing) the same target gave 145,402 cells from Yosys
-(73,170 of them buffers), 72,232 without buffers, and 78,693 in the reference
-netlist (6,461 buffers, 8,059 flip-flops), with a standard-cell area of
-1,066,948.8 um2 (1,667,358.5 um2 with the four macros); the table below is
-still that of 3160c2a. The area
-is the sum of the cells' outlines, which equal their Liberty areas on this
-kit. One SRAM macro is 784.48 x 191.34 um (150,102 um2).
+The figures come from the IHP synthesis of run r2 (``make ihp-synth`` within
+its ``make signoff``, RTL of f352f3c, which has the lane's third stage of
+dba910d). Run ``make ihp-synth`` again to refresh them. For release 1.0 (run
+r1, RTL ee73d5a) the same target gave 145,402 cells from Yosys (73,170 of
+them buffers), 72,232 without buffers, and 78,693 in the reference netlist
+(6,461 buffers, 8,059 flip-flops). The area is the sum of the cells'
+outlines, which equal their Liberty areas on this kit. One SRAM macro is
+784.48 x 191.34 um (150,102 um2).
 
-.. list-table::
+.. list-table:: IHP reference synthesis, run r2
    :header-rows: 1
 
    * - Item
@@ -102,36 +98,36 @@ kit. One SRAM macro is 784.48 x 191.34 um (150,102 um2).
      - Without buffers
      - Reference netlist
    * - Cells, macros included
-     - 144,761
-     - 71,898
-     - 78,315
+     - 145,320
+     - 72,182
+     - 78,673
    * - Logic cells
-     - 71,892
-     - 71,892
-     - 71,892
+     - 72,176
+     - 72,176
+     - 72,176
    * - Flip-flops (in the logic cells)
-     - 8,057
-     - 8,057
-     - 8,057
+     - 8,245
+     - 8,245
+     - 8,245
    * - Buffers
-     - 72,863
+     - 73,138
      - 0
-     - 6,417
+     - 6,491
    * - Tie cells
      - 2
      - 2
      - 2
    * - Standard-cell area
-     - 1.841 mm2
-     - 0.992 mm2
-     - 1.063 mm2
+     - 1.847 mm2
+     - 1.000 mm2
+     - 1.074 mm2
    * - Area with the four SRAMs
-     - 2.441 mm2
-     - 1.593 mm2
-     - 1.664 mm2
+     - 2.448 mm2
+     - 1.600 mm2
+     - 1.675 mm2
 
 The sign-off's size check counts the cells with buffers and ties aside
-(71,892) and allows 1.5 times the 104,000 cells of the IHP limits. For
+(72,176 in r2) and allows 1.5 times the 104,000 cells of the IHP limits. For
 comparison, the sky130hd netlist of the RTL freeze has 79,465 cells, of
 which 3,675 are buffers (specification, RTL freeze). On the RTL of the
 freeze, the same rule gives 78,008 cells, of which 71,628 are logic cells
@@ -288,7 +284,7 @@ default one, so each net's load is the capacitance of its pins. The
 script prints the figures below and fails if a report is missing or its
 summary line cannot be read. Reports are in ``build/ccic_ihp/timing``.
 
-.. list-table:: Worst slack in ns, reference netlist of 3160c2a
+.. list-table:: Worst slack in ns, reference netlist of run r2 (f352f3c)
    :header-rows: 1
 
    * - Mode
@@ -339,33 +335,33 @@ With no wires, the figures leave out:
 * the typical corner, which ``make ihp-timing`` does not run.
 
 The setup slack is therefore an upper bound on what a layout would reach.
+The reference netlist of 3160c2a, before the lane's third stage, gave the
+same eight figures.
 
 Netlist match
 -------------
 
-``make netlist-match`` was run on the reference netlist of 3160c2a against
-the sky130 final netlist of run eco-4 (``build/ccic/final.v``, RTL f911408).
-It passed:
+``make signoff`` in run r2 ran ``make netlist-match`` on the reference
+netlist against the sky130 final netlist of the same RTL (f352f3c). It
+passed:
 
 .. code-block:: text
 
    netlist_match: ihp stream against out.hex, all 11254 outputs match
    netlist_match: ihp in Icarus against out.hex, all 100 outputs match
    netlist_match: sky130 stream against out.hex, all 11254 outputs match
+   netlist_match: sky130 in Icarus against out.hex, all 100 outputs match
    netlist_match: sky130 stream against the IHP stream, all 11254 outputs match
    netlist_match: PASS
-
-Note that the two netlists come from different RTL. The changes of 3160c2a
-(see Size) changed none of the workload's outputs or counts.
 
 Sign-off checks
 ---------------
 
 The IHP configuration (``signoff/ccic_ihp.toml``) was run with
 ``--only lock,design,bench,coverage,mutants,size,goals`` on the reference
-netlist and the RTL of 3160c2a, the set that ``make signoff`` runs on
-this build. The IHP build has no layout and no final netlist, so the checks
-that need either were not run.
+netlist and the RTL of run r2 (f352f3c), the set that ``make signoff`` runs
+on this build. The IHP build has no layout and no final netlist, so the
+checks that need either were not run.
 
 All seven checks passed, and the verdict was SIGNOFF PARTIAL because of the
 checks left out.
@@ -376,33 +372,34 @@ checks left out.
    * - Check
      - Result
    * - lock
-     - pass, 2 of 2 items
+     - pass, 3 of 3 items
    * - design
      - pass, 14 of 14 items
    * - size
-     - pass, 71,892 cells, buffers and ties aside (at most 156,000), every
-       cell type mapped; ``synth_cells`` 78,311
+     - pass, 72,176 cells, buffers and ties aside (at most 156,000), every
+       cell type mapped; ``synth_cells`` 78,669
    * - bench
      - pass, 16 of 16 items
    * - coverage
-     - pass, 98.3% of lines and 94.4% of branches
+     - pass, 99.68% of lines and 97.22% of branches
    * - mutants
-     - pass, 28 of 30 caught and 18 of 20 in control logic; three more
+     - pass, 27 of 30 caught and 19 of 20 in control logic; three more
        were proved equivalent and not counted
    * - goals
      - pass, ``bench_symbol_cycles`` 78,638 (at most 78,638)
 
-Four mutants survived, and each needs a better test:
+Four mutants survived the bench in r2, and each needs a better test:
 
 * ``rtl/ccic_state_regs.sv`` line 72, bit 4 of a constant inverted in the
   address of ``u_engine.state.direct_word``;
 * ``rtl/ccic_combiner.sv`` line 80, bit 6 of the sum stuck at 1 in the
   sign test of ``u_combiner.weight``;
-* ``rtl/ccic_sequencer.sv`` line 275, ``tag_group[r] == listed[c]`` stuck at
-  1 in ``u_sequencer.in_window``;
-* ``rtl/ccic_engine.sv`` line 223, the register-kind compare of the lane
+* ``rtl/ccic_cmac_lane.sv`` line 173, bit 0 of a constant inverted in
+  ``i >= int'(top)`` in ``u_engine.lanes[2].lane_unit.out_step``, which the
+  engine unit test's directed carriers and ``make lane-proof`` catch but the
+  bench does not;
+* ``rtl/ccic_engine.sv`` line 226, the register-kind compare of the lane
   tag stuck at 1 in ``u_engine.register_file[8].write``.
 
-The run was ``signoff run signoff/ccic_ihp.toml -j 4 --only
-lock,design,bench,coverage,mutants,size,goals``, with its output in a build
-folder of its own.
+The run was the ``signoff run signoff/ccic_ihp.toml --only
+lock,design,bench,coverage,mutants,size,goals`` of r2's ``make signoff``.

@@ -113,8 +113,8 @@ proc stronger_master {name} {
   }
   return ""
 }
-proc slew_drivers {file} {
-  report_check_types -max_slew -violators -corner slow > $file
+proc limit_drivers {check file} {
+  report_check_types -$check -violators -corner slow > $file
   set drivers [dict create]
   set f [open $file]
   set unparsed 0
@@ -138,7 +138,7 @@ proc slew_drivers {file} {
     }
   }
   close $f
-  if {$unparsed} { error "slew: $unparsed lines of $file not understood" }
+  if {$unparsed} { error "eco: $check: $unparsed lines of $file not understood" }
   return $drivers
 }
 # Pick the buffer by the net's extracted capacitance at ss. From the
@@ -157,7 +157,7 @@ proc split_buffer {net} {
   return sky130_fd_sc_hd__buf_16
 }
 proc repair_slew {file} {
-  set drivers [slew_drivers $file]
+  set drivers [limit_drivers max_slew $file]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set upsized 0
   set split {}
@@ -190,6 +190,42 @@ proc repair_slew {file} {
   return [expr {$upsized + [llength $split]}]
 }
 
+# Capacitance over the limit: the driver takes a stronger cell of its kind,
+# and a driver without one, such as an SRAM output, gets a small buffer at
+# its pin that takes the net (r2: dout0[2] of g_macro[7] at 31.8 fF against 27.6 fF,
+# routed over 148 um to a buffer 34 um away)
+proc repair_capacitance {file} {
+  set drivers [limit_drivers max_capacitance $file]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set upsized 0
+  set buffered {}
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    set master [$inst getMaster]
+    set next [expr {[$master isBlock] ? "" : [stronger_master [$master getName]]}]
+    if {$next ne ""} {
+      $inst swapMaster $next
+      incr upsized
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set location ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm getInst] eq $inst && [$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} { set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] }
+      }
+    }
+    if {$location eq ""} { error "eco: capacitance: no pin of $name on [$db_net getName]" }
+    set index [incr ::capacitance_buffers]
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_2 -location $location \
+      -buffer_name capacitance_buffer_${::label}_$index -net_name capacitance_net_${::label}_$index
+    lappend buffered "$name [$db_net getName]"
+  }
+  puts "eco: capacitance: [dict size $drivers] drivers over their limit at ss, $upsized upsized, [llength $buffered] buffered at the pin ([join $buffered {, }])"
+  return [expr {$upsized + [llength $buffered]}]
+}
+
 # The slew limit less a margin for what follows the repair: the diodes of
 # the antenna rounds and the routes of the changed nets. In r1 these took
 # nets that no repair had touched from 0.66 to 0.76 ns (_004136_, an
@@ -209,6 +245,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {[repair_slew $reports/${label}_slew_$pass.rpt] == 0} break
 }
 set_max_transition $slew_limit [current_design]
+
+set capacitance_buffers 0
+read_spef -corner slow ${spef_base}_max.spef
+read_spef -corner fast ${spef_base}_min.spef
+repair_capacitance $reports/${label}_capacitance.rpt
 
 read_spef -corner slow ${spef_base}_max.spef
 read_spef -corner fast ${spef_base}_min.spef

@@ -283,6 +283,11 @@ placement estimates (platform RC):
      - 0.385
      - 0.132 ns
 
+Balancing each level by its latest pin instead of its mean, as review row
+T15 proposes (c11), gave 2.573 to 2.953 ns, no gain over c8: the earliest
+pin sits below a region that cannot be slowed further, whichever target the
+level has.
+
 t1 loaded the engine columns with the taps' inverter inputs, and t2's
 buffered regions added 0.65 ns to every sink. c5 and c7 break the 150 ps
 clock-pin slew at tt. c8 landed in 4449b40 (``flow/clock_balance.tcl``,
@@ -352,6 +357,56 @@ met1 runs less likely rather than impossible (review row T16). The clock
 wire RC at ss was fitted to r1, whose tree partly ran on met1, so it is to
 be fitted again on the first routed trial with the option (review row T18).
 
+Routed trial tr2
+~~~~~~~~~~~~~~~~
+
+tr2 took trial c9 (the tree of 4449b40 on tr1's placement, with the stage's
+repair) through global routing with ``-resistance_aware`` (222aa97) and
+detailed routing at 4 threads, and extracted it at max, nominal and min
+rules. Detailed routing ended with 0 markers. The ECO was not run.
+
+.. code-block:: text
+
+   insertion: clk slow func sinks 7789 (macros 8, 8 tied clock pins left out) min 2.366 mean 2.831 max 3.105 ns
+   insertion: FAIL clk spread 0.739 ns over 0.600 ns at ss
+   insertion: ring_clk slow func sinks 278 ... min 3.626 mean 3.708 max 3.832 ns
+   insertion: slew slow func pins 13647 max 0.715 ns at clk_tap_engine_4_13/A, limit 0.750 ns, 0 over
+   levels: depth 3,    12 cells, arrival 1.230 to 1.705 ns (mean 1.565), own delay 0.325 to 0.732 ns
+   levels: depth 6,  2273 cells, arrival 2.366 to 3.103 ns (mean 2.831), own delay 0.311 to 0.694 ns
+
+.. list-table:: Mean arrival of clk's pins at ss by branch, tr2
+   :header-rows: 1
+
+   * - Branch
+     - Placement estimates (ns)
+     - Extracted (ns)
+   * - West macro group
+     - 2.78
+     - 2.46
+   * - East macro group
+     - 2.86
+     - 2.60
+   * - Engine columns 0 to 3
+     - 2.79 to 2.83
+     - 2.75 to 2.88
+   * - Engine columns 4 to 6
+     - 2.84 to 2.86
+     - 2.87 to 2.97
+   * - Engine columns 7 to 9
+     - 2.79 to 2.83
+     - 2.73 to 2.83
+
+With the tree's nets on met3 and met4, both macro groups now come out
+early by about 0.3 ns, alike, where tr1 had the west group early and the
+east one late. Their paths hold the tree's longest nets (1,954 um from each
+group root to its repeater), and the clock wire RC that the balancing used
+(0.48 ohm/um, fitted to r1, whose tree nets partly ran on met1) is too high
+for them. The spread, 0.739 ns, is the groups' offset plus the 0.39 ns that
+the tree has on estimates; the latest pin is 3.105 ns and no tree pin is
+over the slew limit. The next step is to fit the clock wire RC again on
+tr2's extraction (review row T18), so that the balancing sees the groups'
+offset.
+
 Placement parasitics
 --------------------
 
@@ -400,6 +455,98 @@ tree's repair, placement estimates):
 The lane's first-to-second stage is now the longest and still 0.06 ns over
 the budget. The verification of the change is in the verification page and
 its review in the design review page (rows E1 to E6).
+
+Run r2
+------
+
+r2 is the first ``make signoff`` since r1 with the tree of 90146cc, the
+fitted wire RC, the lane's third stage and the new order of global routing
+and the ECO: a clean clone of f352f3c with an empty build folder, then
+``make signoff THREADS=8 VIEW_RUN=r2 SIGNOFF_RECORD=--record``, untouched.
+The stages from synthesis to the views took 2 hours 20 minutes. The sky130
+sign-off in that make was stopped after 594 s by the kernel's out-of-memory
+handler, while trials ran beside it, so the same command (``signoff run
+signoff/ccic.toml -j 8 --record --out build/signoff/ccic``) was run again
+alone on the same build (42 minutes). The IHP reference's run and the own
+scripts completed within the make.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ccic (not signed off): 26 passed; failed: antenna; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  antenna      fail pending/*: nothing fails under the pending row ccic:antenna: remove the row
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.10359 ns ... 5 of 18762 endpoints miss, by 0.2612 ns in all
+   OPEN  electrical   fail slew/func/ss_100C_1v60: 10 pins over; worst clk_tap_engine_5_5/A 0.7925 ns (at most 0.75)
+                      fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_state_bank.u_ram.g_macro[7].u_macro/dout0[2] 31.82 fF (at most 27.56)
+   SIGNOFF PARTIAL ccic_ihp (not signed off): 7 passed
+   own scripts: four_state, scan_shift, utilization, netlist_match, check_kit_files, check_timing_model PASS; insertion_delay FAIL
+   insertion: clk slow func sinks 7975 ... min 2.349 mean 2.859 max 3.253 ns
+   insertion: FAIL clk spread 0.904 ns over 0.600 ns at ss
+   insertion: FAIL 10 clock-tree pins over the slew limit
+
+.. list-table:: Stage by stage at ss (setup) and ff (hold), r1 against r2
+   :header-rows: 1
+
+   * - Point
+     - r1
+     - r2
+   * - After the repair stage (ideal clocks)
+     - +0.319 ns
+     - +0.125 ns
+   * - After the tree and its repair
+     - +0.113 ns
+     - +0.004 ns, hold +0.055 ns
+   * - End of global routing
+     - -0.465 ns
+     - -0.010 ns, hold +0.051 ns
+   * - Extracted, before the ECO
+     - -0.477 ns
+     - -0.064 ns, hold +0.022 ns
+   * - ECO, before its route
+     - -0.232 ns
+     - +0.052 ns
+   * - Final, sign-off
+     - -0.335 ns, 43 endpoints
+     - -0.104 ns, 5 endpoints, hold +0.053 ns
+   * - Antenna nets after the ECO
+     - 2
+     - 0
+   * - Pins over the slew limit at ss
+     - 24
+     - 10, all inputs of engine column 5's taps
+   * - ``clk`` latest sink, spread
+     - 3.937 ns, 1.668 ns
+     - 3.253 ns, 0.904 ns
+   * - ``ring_clk`` latest sink
+     - 3.535 ns
+     - 3.777 ns
+
+Every part of the sign-off that r1 passed passes again, and the antenna
+check fails only on the pending row that r1's two nets needed: r2 has no
+antenna net. The five setup misses run from a lane's input pick registers
+into its first stage (``u_engine.lanes[2].ports[0].copies[0].pick[8]`` to
+``stage1_imag_rows[90]``). The ECO reached +0.052 ns before its route and
+lost 0.15 ns to the route and its antenna rounds (116, then 8 nets). A
+second ECO round on r2's final database (trial r2eco, 3 threads) changed 3
+cells and 13 nets, routed them with 0 markers and no antenna net, and ended
+at +0.053 ns at ss and +0.055 ns of hold at ff, extracted; 5450edf makes
+the second round part of the default flow.
+
+The tree's latest sink, 3.253 ns, is within the 3.5 ns limit, but its
+spread is not. By branch, the extraction moved the west macro group 0.28 ns
+earlier than the estimates and the east one 0.08 ns, while column 5 came
+out 0.12 ns later; r2's global route, without ``-resistance_aware``, laid
+the west channel repeater's net on 537 um of met1 and 630 um of met2 and the
+east one's on 1,048 um of met1. The ten tap inputs over the slew limit are
+on column 5's net, 0.79 ns at ss, a net that 162 um of met1 and 582 um of
+met2 also slowed. The one capacitance miss is an SRAM output
+(``g_macro[7]``, ``dout0[2]``) whose route to a buffer 34 um away ran
+148 um. The ECO now buffers a driver over its capacitance limit that has no
+stronger cell at its pin: the second round run again with it on r2's final
+database (trial r2cap, 4 threads) put a buf_2 at ``dout0[2]``, routed 15
+nets with 0 markers and no antenna net, and ended with no capacitance miss,
++0.053 ns at ss and +0.055 ns of hold at ff, extracted. The ten tap inputs
+are the only electrical misses left on that result, since the ECO leaves the
+tree's nets to the tree stage.
 
 Not done
 --------

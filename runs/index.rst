@@ -433,7 +433,7 @@ standard-cell area as placed.
      - 0 markers; antenna 0 nets; slew 0 pins
      -
      - :doc:`closure`
-   * - t1 to t3, c1 to c9
+   * - t1 to t3, c1 to c12
      - ee73d5a (tr1's repaired placement), tree stage of 4449b40 and its trials
      - clock tree only, balancing and clustering of the tree (c9 with the stage's repair)
      -
@@ -453,5 +453,49 @@ standard-cell area as placed.
      - -0.082
      -
      -
+     -
+     - :doc:`after-release-1`
+   * - r2
+     - f352f3c
+     - ``make signoff`` from a clean clone (sky130 sign-off run again alone after an out-of-memory stop)
+     - 80,272 synthesized
+     - -0.104
+     - -0.26
+     - +0.053
+     - 0
+     - DRC and LVS clean; antenna 0 nets; slew 10 pins at ss; capacitance 1 pin
+     - 52.08% util.
+     - :doc:`after-release-1`
+   * - tr2
+     - ee73d5a (tr1's placement), flow of 222aa97
+     - trial: c9's tree through resistance-aware global routing and detailed routing, extracted (4 threads)
+     -
+     - -0.574 at the end of global routing
+     - -39.11
+     - +0.063
+     - 0
+     - 0 markers
+     -
+     - :doc:`after-release-1`
+   * - r2eco
+     - f352f3c (r2's final database)
+     - trial: a second ECO round, extracted (3 threads)
+     -
+     - +0.053
+     - 0.00
+     - +0.055
+     -
+     - 0 markers; antenna 0 nets
+     -
+     - :doc:`after-release-1`
+   * - r2cap
+     - f352f3c (r2's final database)
+     - trial: the second ECO round with the capacitance repair, extracted (4 threads)
+     -
+     - +0.053
+     - 0.00
+     - +0.055
+     -
+     - 0 markers; antenna 0 nets; slew 10 pins (column 5's taps); capacitance 0
      -
      - :doc:`after-release-1`

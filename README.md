@@ -34,38 +34,57 @@ signoff/ccic.toml --release` was not run, since items are open.
 
 ## Since release 1.0
 
-The work towards release 1.1 has landed in parts, each judged at the stage
-that shows it; release 1.1 itself, one untouched `make signoff` from a clean
-checkout, has not been made, so the targets table below is still release
-1.0's. Records: `runs/after-release-1.rst`, `runs/parasitics.rst` and, for the stage order, `runs/closure.rst`.
+Release 1.1 has not been made. The work towards it has landed in parts, and
+run r2 took most of it through one untouched `make signoff` (a clean clone
+of f352f3c with an empty build folder, `THREADS=8 VIEW_RUN=r2
+SIGNOFF_RECORD=--record`). The targets table below is still release 1.0's;
+r2's figures are here and in `runs/after-release-1.rst`, whose other
+sections and `runs/parasitics.rst` hold the trials. `runs/signoff.csv` is
+renewed from r2.
 
-- The clock tree stage builds the whole tree of `clk` (90146cc): six cells
-  to every sink, a clock-gate copy in the place of a leaf buffer, balanced by
-  the sinks' mean arrival. On routed trial tr1 (r1's RTL, the flow at
-  6e69a23, extracted at ss) the latest `clk` sink is 3.281 ns against the
-  3.5 ns limit (r1: 3.937 ns), but the spread is 0.808 ns against the stage
-  budget's 0.6 ns and five pins of the group spine are over 0.75 ns of slew.
-  `make insertion-delay` now also fails on the spread.
-- The placement wire RC at the slow corner is fitted to r1's extraction
-  (42ae088); the stage margins follow from the remaining difference.
-- The lane's third stage is within the stage budget at the same latency
-  (dba910d; trial rtl-s3, 10.32 ns against r1's 10.97 ns from clock pin to
-  D), verified by the bench on both kits, coverage, mutants (26 of 30, 19 of
-  20), the engine unit test, the netlist match and a proof against release
-  1.0's lane (`make lane-proof`, now in CI).
-- Global routing puts its antenna diodes before its last setup repair (the
-  cause of EST-0104 is in `runs/closure.rst`), and its legaliser now runs
-  inside the incremental route, which left r1's two met1 antenna nets on
-  moved buffers. On r1's tree (trial rt2) the stage ends at -0.159 ns where
-  r1's ended at -0.465 ns. The ECO repairs slew after its sizing, with 15%
-  of margin, and splits the loads of a driver without a stronger cell: on
-  r1's route (trial rt3) no pin is over the slew limit (r1: 24) and setup
-  reads -0.345 ns (r1: -0.334 ns) (cf03751). Run together on r1's tree,
-  through its own global and detailed routes (rt2, rt4) and the ECO (rt5),
-  they finish at -0.073 ns at ss (5 endpoints, r1: -0.334 ns), hold
-  +0.051 ns at ff, no pin over the slew limit and no antenna net.
-- Both architecture changes were reviewed (`doc/design_review.rst`, rows T1
-  to T11 and E1 to E6); the open rows are listed there.
+r2 ends in `SIGNOFF FAIL ccic (not signed off): 26 passed; failed: antenna;
+open: slack, electrical`. Its sky130 sign-off was stopped by the kernel's
+out-of-memory handler while trials ran beside it and was run again alone on
+the same build with the same command. The antenna check fails only because
+the pending row that r1's two nets needed now has nothing under it: r2 has
+no antenna net. The IHP reference passes its 7 checks (SIGNOFF PARTIAL), and
+of the own scripts only `insertion_delay` fails.
+
+| Figure at ss (hold at ff) | r1 | r2 |
+|---|---|---|
+| Setup | -0.335 ns, 43 endpoints | -0.104 ns, 5 endpoints (a lane's input picks into its first stage) |
+| Hold | +0.048 ns | +0.053 ns |
+| Antenna nets | 2 | 0 |
+| Pins over the 0.75 ns slew limit | 24 | 10 (the taps of engine column 5, 0.79 ns) |
+| Capacitance | met | one SRAM output, 31.8 fF against 27.6 fF |
+| `clk` latest sink, spread | 3.937 ns, 1.668 ns | 3.253 ns, 0.904 ns |
+| `ring_clk` latest sink | 3.535 ns | 3.777 ns |
+
+Landed in r2 (f352f3c): the flow's own tree of `clk` (90146cc, six cells to
+every sink), the slow corner's placement wire RC fitted to r1 (42ae088), the
+lane's third stage within the stage budget at the same latency (dba910d,
+with the lane proof in CI), and the new order of global routing and the ECO
+(cf03751). Landed after r2, from its results and the trials beside it:
+
+- A second ECO round is in the default flow (5450edf). On r2's final
+  database it changed 3 cells and 13 nets and ended at +0.053 ns at ss and
+  +0.055 ns of hold at ff, extracted (trial r2eco).
+- The ECO buffers a driver over its capacitance limit that has no stronger
+  cell, such as an SRAM output, at its pin; on r2's final database (trial
+  r2cap) the capacitance miss is gone and the timing is that of r2eco.
+- The tree's balancing stops a driver before any pin below it ends after
+  its level's latest, and regions are clustered within 300 um (4449b40):
+  on tr1's placement the spread on estimates went from 0.46 to 0.39 ns.
+- Global routing is resistance-aware (222aa97): the tree's long nets now
+  keep to met3 and met4, where r2's ran up to 1,048 um on met1. Routed
+  trial tr2 (r1's RTL) then reads a spread of 0.739 ns, no tree pin over the
+  slew limit and a latest sink of 3.105 ns, with both macro groups about
+  0.3 ns early against the estimates.
+- The clock wire RC at ss is fitted again on tr2's route (44c379d), 0.33
+  instead of 0.48 ohm/um; on it the stage balances the macro groups with the
+  engine columns on estimates (spread 0.393 ns).
+- Review rows T12 to T22 (`doc/design_review.rst`) cover the last two
+  changes; their fixes are in 333f29d.
 
 ## Targets and results
 
@@ -126,38 +145,33 @@ Closed:
   (`doc/integration.rst`); the timing models are checked against flat
   timing of the block in the sign-off run.
 - The project's own scripts `four_state`, `scan_shift`, `utilization`,
-  `netlist_match`, `check_kit_files` and `check_timing_model` pass on r1 (`insertion_delay` fails, below), and `make
-  signoff` completes whole on this machine at 8 threads.
-- `runs/signoff.csv` renewed from r1 with `--record`.
+  `netlist_match`, `check_kit_files` and `check_timing_model` pass on r1
+  and on r2 (`insertion_delay` fails, below), and `make signoff` completes
+  whole on this machine at 8 threads when nothing else runs beside it.
+- `runs/signoff.csv` renewed from r2 with `--record`.
 
 Open (each a row of `signoff/pending`):
 
-- Setup at ss misses by 0.335 ns on 43 endpoints (6.64 ns in all), on paths
-  from the lanes' second stage, the sequencer and the engine's view
-  registers into the state registers and the lanes' first stage. Global
-  routing's two setup repairs reach -0.230 ns, its antenna diodes cost
-  0.235 ns, and the ECO's sizing reaches -0.232 ns before its route and
-  -0.334 ns after it. A second ECO round (`make eco2 ECO_ROUNDS=2`) stopped
-  on congested guides and is not in the default flow. Four runs (eco-3,
-  eco-4, close-1, r1) have not closed it. Since r1 the lane's third stage is
-  within its budget (dba910d) and the placement RC is fitted; routed trial
-  tr1, on r1's RTL and before any ECO, reads -0.794 ns with the new tree's
-  spread on its worst paths. The lane's first-to-second stage is 0.06 ns over
-  the budget (trial rtl-s3). Not signed off since r1.
-- Core clock insertion delay 3.937 ns at ss against 3.5 ns in r1 (close-1:
-  3.751 ns with five spine nets open). The flow's own tree (90146cc) reaches
-  3.281 ns on routed trial tr1, within the limit, but its spread of 0.808 ns
-  is over the stage budget's 0.6 ns and five pins of the group spine are
-  over the slew limit, since each group root drives 1,954 um. `ring_clk`
-  reaches 3.535 ns in r1 and 3.801 ns in tr1, against the 5.0 ns that the
-  floorplan page derives from the ring interface.
-- Slew at ss: 24 pins over 0.75 ns in r1, on nets whose drivers have no
-  stronger cell of their kind or that the last antenna rounds loaded; 0 at
-  tt and ff. The ECO's new order leaves 0 on r1's route (trial rt3).
-- Antennas: 2 nets on met1 at wire buffers in r1 (ratio 662 against 400).
-  Their cause, buffers moved after the incremental route began, is fixed at
-  global routing; trial rt5, through the new global and detailed routes and
-  the ECO, has no antenna net.
+- Setup at ss misses by 0.104 ns on 5 endpoints in r2 (r1: 0.335 ns on 43),
+  on paths from a lane's input pick registers into its first stage. The
+  ECO reached +0.052 ns before its route and lost 0.15 ns to the route and
+  its antenna rounds; a second round on r2's result reaches +0.053 ns
+  extracted (trial r2eco) and is now in the default flow (5450edf), but no
+  sign-off has run on it.
+- Clock spread: `clk` reaches 3.253 ns at ss in r2, within the 3.5 ns
+  limit (r1: 3.937 ns), but spreads over 0.904 ns against the stage
+  budget's 0.6 ns, so `make insertion-delay` fails. The macro groups come
+  out early on extraction because the tree's long nets ran on met1 (r2) or,
+  once the global route kept them on met3 and met4, because the clock wire
+  RC was fitted to r1's met1 routes (trial tr2: 0.739 ns). Both causes are
+  fixed in 222aa97 and 44c379d, but no route has yet shown the spread within
+  0.6 ns. `ring_clk` reaches 3.777 ns against its 5.0 ns.
+- Slew at ss: 10 pins over 0.75 ns in r2, the tap inputs of engine column 5
+  (0.79 ns), whose net also ran on met1 and met2; 0 at tt and ff. tr2, with
+  the resistance-aware route, has no tree pin over the limit.
+- Capacitance: one SRAM output over its limit in r2 (31.8 fF against
+  27.6 fF); the ECO now buffers such a pin.
+- Antennas: r2 has none; the pending row for r1's two nets is removed.
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
   (output error -7.62, -7.61 and -7.72 dB against -24.09, -23.06 and
@@ -173,13 +187,14 @@ Open (each a row of `signoff/pending`):
   corrected to the freeze's count (`doc/specification.rst`, RTL freeze).
 - CI took 23.2 minutes on a clean checkout of 7ba7450 (21.5 on 75ecbd2),
   against the aim of 20; synthesis and global placement take most of it.
-- Release 1.1 (one untouched `make signoff` from a clean checkout with all
-  of the above) has not been made; `signoff run signoff/ccic.toml
-  --release` has not been run.
+- Release 1.1 has not been made, and `signoff run signoff/ccic.toml
+  --release` has not been run. r2 is not a release: it lacks every change
+  after f352f3c listed above.
 - The engine's placement from its data flow was tried with regions and left
-  to the placer (floorplan page, Engine placement). The new order of global routing and the ECO has run only
-  in trials on r1's databases at 4 threads (rt2 to rt5), not through
-  `make`, and views and sign-off were not run on its result.
+  to the placer (floorplan page, Engine placement).
+- Review row T15: the cap on the latest pin, not the 20 ps tolerance, stops
+  most regions, and balancing by the latest pin instead (trial c11) gained
+  nothing; the earliest pin sits below a region that cannot be slowed.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -217,7 +232,9 @@ alone at `THREADS`, then the RTL and netlist checks of
 `signoff/ccic_ihp.toml` (the IHP reference has no layout) and the project's
 own scripts side by side, each with its own log in `build/signoff/`; every
 own script ends with PASS or FAIL (`build/signoff/own_checks.txt`).
-`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` from the run. In r1 the stages took about two hours when run straight
+`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` from the run. Give the
+sign-off the machine: in r2 the sky130 sign-off reached 18.7 GB, and the
+kernel stopped it while trials ran beside it. In r1 the stages took about two hours when run straight
 (placement 16 minutes, detailed routing 32, the ECO round 33, global routing
 20), and the sign-off 55 minutes (the sky130 run 38 of them); with the
 restarts after the flow's fixes, r1 took about four and a half hours from
@@ -250,9 +267,9 @@ Other targets:
 |---|---|
 | `make synth`, `make ihp-synth` | synthesis for each kit, `build/ccic/synth.v`, `build/ccic_ihp/synth.v` (the IHP netlist without ABC's buffers) |
 | `make floorplan pdn place repair` | the team's stages, `build/ccic/1_floorplan.odb` to `4_repair.odb` |
-| `make cts` | the clock spine, gate cloning and local trees, repair with propagated clocks, `5_cts.odb` |
+| `make cts` | the whole tree of `clk` (spine, gate copies, taps, regions and leaves, balanced by `flow/clock_balance.tcl`), the tree builder's tree of `ring_clk`, repair with propagated clocks, `5_cts.odb` |
 | `make grt droute` | global routing with two setup repairs, hold repair and antennas (`6_grt.odb`), fill and detailed routing (`7_route.odb`) |
-| `make eco` | the ECO round on the routed database, on parasitics extracted from it: slew by upsizing drivers, setup by sizing, hold, a route of the changed nets and up to three antenna rounds (`8_eco.odb`); `make eco2 ECO_ROUNDS=2` adds a second round on the first round's result (`8_eco_2.odb`), which stopped on congested guides in r1 and is not in the default flow |
+| `make eco eco2` | two ECO rounds on the routed database, each on parasitics extracted from its input: setup by sizing, slew by upsizing or splitting drivers, capacitance, hold, a route of the changed nets and up to three antenna rounds (`8_eco.odb`, `8_eco_2.odb`); `ECO_ROUNDS=1` ends the flow after the first |
 | `make finish gds` | the final database, netlist and SPEF at three extraction rules, the GDS |
 | `make views` | the hand-off views in `build/ccic/views/` |
 | `make check-timing-model` | the Liberty models against flat timing of the block, at ss, tt and ff |
