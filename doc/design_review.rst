@@ -420,8 +420,13 @@ column.
        on estimates, which adds to the spread of T2.
      - medium
      - A repeater at about 1,000 um, or a routed trial that shows the
-       group sides within the spread.
-     - open (``make insertion-delay`` on a routed trial)
+       group sides within the spread. Not the repeater: the group roots'
+       nets ran partly on met1 (tr1: 969 um, 2,340 ohm on the east one),
+       which global routing now avoids (222aa97); on tr2 no tree pin is
+       over the slew limit, but the groups arrive 0.3 ns early on
+       extraction, which the clock wire RC fitted again on tr2 (44c379d)
+       is meant to remove.
+     - open (tr2: spread 0.739 ns; a routed trial on 44c379d)
    * - T10
      - Later repairs. The ECO upsizes the drivers of nets over the slew
        limit without leaving out the tree's cells, so an upsized
