@@ -185,7 +185,7 @@ Open (each a row of `signoff/pending`):
   0.5 dB allowed (`doc/accuracy.rst`, review rows F1 to F4).
 - The cell count is 2.2 times the mission's estimate of 37,000; the plan is
   corrected to the freeze's count (`doc/specification.rst`, RTL freeze).
-- CI took 23.2 minutes on a clean checkout of 7ba7450 (21.5 on 75ecbd2),
+- CI took 21.2 minutes on a clean checkout of 82d20a4 (7ba7450: 23.2),
   against the aim of 20; synthesis and global placement take most of it.
 - Release 1.1 has not been made, and `signoff run signoff/ccic.toml
   --release` has not been run. r2 is not a release: it lacks every change
@@ -217,8 +217,8 @@ with the CI checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the
 placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed design
 to the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run of
-`.ci/run` with an empty HOME on a clean checkout of 7ba7450 passed in 23.2
-minutes (1,389 s; 75ecbd2 took 21.5), against the aim of 20; synthesis and
+`.ci/run` with an empty HOME on a clean checkout of 82d20a4 passed in 21.2
+minutes (1,273 s; 7ba7450 took 23.2), against the aim of 20; synthesis and
 global placement take most of it, and the bench, mutants, unit tests, lane
 proof and cold-start sweep run beside them.
 
