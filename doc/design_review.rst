@@ -426,7 +426,7 @@ column.
        over the slew limit, but the groups arrive 0.3 ns early on
        extraction, which the clock wire RC fitted again on tr2 (44c379d)
        is meant to remove.
-     - open (tr2: spread 0.739 ns; a routed trial on 44c379d)
+     - open (tr2: spread 0.739 ns; tr3 on 44c379d: 0.623 ns)
    * - T10
      - Later repairs. The ECO upsizes the drivers of nets over the slew
        limit without leaving out the tree's cells, so an upsized

@@ -407,6 +407,62 @@ over the slew limit. The next step is to fit the clock wire RC again on
 tr2's extraction (review row T18), so that the balancing sees the groups'
 offset.
 
+Routed trial tr3
+~~~~~~~~~~~~~~~~
+
+tr3 ran the tree stage, global and detailed routing of 44c379d (the clock
+wire RC fitted on tr2) on tr1's placement at 8 threads, and extracted the
+result. Detailed routing ended with 0 markers; the ECO was not run.
+
+.. code-block:: text
+
+   insertion: clk slow func sinks 7789 (macros 8, 8 tied clock pins left out) min 2.495 mean 2.863 max 3.118 ns
+   insertion: FAIL clk spread 0.623 ns over 0.600 ns at ss
+   insertion: ring_clk slow func sinks 278 ... min 3.645 mean 3.730 max 3.846 ns
+   insertion: slew slow func pins 13647 max 0.726 ns at clk_tap_engine_4_6/A, limit 0.750 ns, 0 over
+   levels: depth 3,    12 cells, arrival 1.309 to 1.703 ns (mean 1.585), own delay 0.410 to 0.734 ns
+   levels: depth 6,  2273 cells, arrival 2.495 to 3.112 ns (mean 2.863), own delay 0.312 to 0.688 ns
+
+.. list-table:: clk on extraction at ss, tr1 to tr3 (tr1's placement)
+   :header-rows: 1
+
+   * - Figure
+     - tr1
+     - tr2
+     - tr3
+   * - Latest sink
+     - 3.281 ns
+     - 3.105 ns
+     - 3.118 ns
+   * - Spread
+     - 0.808 ns
+     - 0.739 ns
+     - 0.623 ns
+   * - West group, mean against estimate
+     - -0.19 ns
+     - -0.32 ns
+     - -0.19 ns
+   * - East group, mean against estimate
+     - +0.11 ns
+     - -0.26 ns
+     - -0.15 ns
+   * - Engine columns 4 to 6, against estimate
+     - +0.14 to +0.22 ns
+     - +0.03 to +0.12 ns
+     - +0.09 to +0.18 ns
+   * - Tree pins over 0.75 ns of slew
+     - 5
+     - 0
+     - 0
+
+The spread is 0.023 ns over the budget. The refit halved the groups'
+offset, but they still arrive 0.15 to 0.19 ns early while the middle
+engine columns, which carry the most sinks, arrive 0.09 to 0.18 ns late. A second
+fit on tr3's route, or a fit of the tree's upper nets apart from its leaf
+nets, is the next step; neither was made. Global routing ended at -0.428 ns
+at ss (tr2: -0.574 ns), and the tree stage's repair at -0.370 ns, on r1's
+RTL.
+
 Placement parasitics
 --------------------
 

@@ -499,3 +499,14 @@ standard-cell area as placed.
      - 0 markers; antenna 0 nets; slew 10 pins (column 5's taps); capacitance 0
      -
      - :doc:`after-release-1`
+   * - tr3
+     - ee73d5a (tr1's placement), flow of 44c379d
+     - trial: tree, global and detailed routing with the clock RC fitted on tr2, extracted (8 threads)
+     -
+     - -0.428 at the end of global routing
+     - -41.29
+     - +0.057
+     - 0
+     - 0 markers
+     -
+     - :doc:`after-release-1`

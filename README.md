@@ -82,7 +82,10 @@ with the lane proof in CI), and the new order of global routing and the ECO
   0.3 ns early against the estimates.
 - The clock wire RC at ss is fitted again on tr2's route (44c379d), 0.33
   instead of 0.48 ohm/um; on it the stage balances the macro groups with the
-  engine columns on estimates (spread 0.393 ns).
+  engine columns on estimates (spread 0.393 ns). Routed trial tr3 (the same
+  placement, 8 threads) then reads a spread of 0.623 ns on extraction,
+  0.023 ns over the budget, a latest sink of 3.118 ns and no tree pin over
+  the slew limit; the groups are still 0.15 to 0.19 ns early.
 - Review rows T12 to T22 (`doc/design_review.rst`) cover the last two
   changes; their fixes are in 333f29d.
 
@@ -163,9 +166,8 @@ Open (each a row of `signoff/pending`):
   budget's 0.6 ns, so `make insertion-delay` fails. The macro groups come
   out early on extraction because the tree's long nets ran on met1 (r2) or,
   once the global route kept them on met3 and met4, because the clock wire
-  RC was fitted to r1's met1 routes (trial tr2: 0.739 ns). Both causes are
-  fixed in 222aa97 and 44c379d, but no route has yet shown the spread within
-  0.6 ns. `ring_clk` reaches 3.777 ns against its 5.0 ns.
+  RC was fitted to r1's met1 routes (trial tr2: 0.739 ns). With both fixed
+  (222aa97, 44c379d), routed trial tr3 reads 0.623 ns, still 0.023 ns over. `ring_clk` reaches 3.777 ns against its 5.0 ns.
 - Slew at ss: 10 pins over 0.75 ns in r2, the tap inputs of engine column 5
   (0.79 ns), whose net also ran on met1 and met2; 0 at tt and ff. tr2, with
   the resistance-aware route, has no tree pin over the limit.
