@@ -523,7 +523,7 @@ The stages from synthesis to the views took 2 hours 20 minutes. The sky130
 sign-off in that make was stopped after 594 s by the kernel's out-of-memory
 handler, while trials ran beside it, so the same command (``signoff run
 signoff/ccic.toml -j 8 --record --out build/signoff/ccic``) was run again
-alone on the same build (42 minutes). The IHP reference's run and the own
+alone on the same build (43 minutes). The IHP reference's run and the own
 scripts completed within the make.
 
 .. code-block:: text
