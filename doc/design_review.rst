@@ -761,3 +761,213 @@ column.
      - A title line for the file, the method in the floorplan page, plain
        comments, and a short run record of the comparison routes. Done for the file's opening, its comments and the ``REGION_DIAMETER`` comment; the comparison routes are in the run record (Balancing after tr1).
      - none (documents)
+
+Review of the tree's changes after run r3
+-----------------------------------------
+
+The clock RC by area of 060038b, the tree's input diodes and the macro groups'
+slew limit of 1558db2, the two drivers a column of 5ef8b90 and the ECO's setup
+margin of 208544d were reviewed by reading the four commits, ``flow/cts.tcl``,
+``flow/clock_balance.tcl``, ``flow/eco.tcl`` and the run record, and by timing
+routed trial tr6 (the tree of 5ef8b90 on r3's placement, before any ECO)
+against r3's routed database at the same stage and r3's final database. Each
+session loaded one corner's Liberty view, that corner's extracted SPEF and
+one mode's SDC, with propagated clocks and on-chip variation as the sign-off
+sets up its own sessions. Rows whose case holds say so in the severity column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - T23
+     - Hold between taps at ff. Each hold endpoint within 0.25 ns was sorted
+       by where the clock paths of its launch and capture registers part. On
+       tr6 in ``func`` the worst is +0.071 ns, a chain hop from
+       ``u_output.entry[39]`` (column 4s) to ``u_output.entry[227]`` (column
+       5s), whose clock paths part below the entry cell. Between columns
+       under one engine root it is +0.076 ns, between taps of one branch
+       +0.086 ns, between halves of one column +0.105 ns, between a macro
+       group and the engine +0.139 ns, and inside a macro group +0.108 ns
+       (``write_data[228]`` into ``din0[4]`` of ``g_macro[7]``, an estimate
+       on the typical-only SRAM view). 15 endpoints are below +0.1 ns,
+       against 34 on r3's routed database at the same stage, whose worst is
+       +0.061 ns (lane 3's first stage from the west group into column 0).
+       ``shift`` gives the same endpoints within 3 and the same worst values,
+       since the scan inputs are timed in both modes and ``test_mode`` does
+       not change a gate's clock arc. r3's final database reads +0.047 ns at
+       ff (columns 4 to 5).
+     - holds
+     - None
+     - Sign-off ``slack`` at ff in both modes on a full run from 5ef8b90 or
+       later, open. tr6 has had no ECO.
+   * - T24
+     - Column halves. A path that crosses the centre line inside one column
+       now parts at the engine root instead of the column driver, so more of
+       its clock path is derated. On r3's placement at the same stage, the
+       51 such endpoints within 0.25 ns in both databases lost 30 ps on
+       average (98 ps at most, 56 ps gained at best), while the 5,301
+       endpoints common to both gained 3 ps. The worst between halves is
+       +0.105 ns (``u_engine.state.register[1]`` in column 3s into
+       ``register[0]`` in column 3n), with none below +0.1 ns. At ff the
+       halves' mean arrivals differ by at most 26 ps (column 4), against
+       122 ps at ss in column 9 and 71 ps in column 2, whose light halves
+       have column drivers made small by the balancing (clkbuf_2 for 0s and
+       9s, clkbuf_4 for 0n and 2s).
+     - holds
+     - None
+     - Sign-off ``slack`` at ff, open
+   * - T25
+     - Diodes at ff against ss. The diode_2 pin is 0.981 fF at ss and
+       0.788 fF at ff, while a clkbuf_16 input stays at 7.45 to 7.48 fF. tr6
+       has 412 tree diodes, a mean of 4.1 um (at most 15 um) from the input
+       they protect. Disconnecting them before the SPEF is read (their pins
+       and part of their stubs drop out) moves the clock pins by 5.6 ps on
+       average at ff (0.4 to 17.7 ps) and 14.7 ps at ss (2.7 to 56.1 ps).
+       Column 2s, behind a clkbuf_4 column driver, moves most (16.0 and
+       50.7 ps). By branch the ratio from ff to ss lies between 1.5 (column
+       7n) and 7.9 (east group), mostly 2.0 to 3.2, against 2.89 to 3.07 for
+       the whole arrival. Because the balancing sees the diodes at ss, only
+       the part of their ff delay that does not follow the whole tree's ratio
+       is left unbalanced at ff, and that is -2.5 to +3.0 ps a branch. Without the diodes the worst hold at ff is
+       +0.077 ns instead of +0.071 ns.
+     - holds
+     - None
+     - Sign-off ``slack`` at ff, open
+   * - T26
+     - Gated against free registers, and the enables. On tr6, gated
+       registers arrive 32 ps before free ones on average at ff (0.908
+       against 0.940 ns), 46 ps at tt and 56 ps at ss, as on r3's database
+       (32 and 60 ps), well inside the 0.3 ns of the stage budget. At ff the
+       worst hold from a gated to a free register is +0.090 ns and from a
+       free to a gated one +0.125 ns. Over the 1,954 gate copies, the worst
+       hold at a ``GATE`` pin is +0.323 ns at ff (``u_engine.recip.scaled_tag[5]``
+       into a copy of ``register_file[32].gate``), and the worst setup is
+       +0.123 ns at ss (``u_engine.ctrl.row[3]`` into the copies of lane 3's
+       ``stage1_gate``, +0.061 ns in r3's final database).
+     - holds
+     - None
+     - Sign-off ``slack``, open
+   * - T27
+     - Scan shift. Each of the 8,245 scan inputs (7,967 on ``clk``, 278 on
+       ``ring_clk``) was traced back through buffers to the flop that drives
+       it and timed for hold at ff in ``shift``. On tr6, 101 hops cross the
+       centre line inside a column (worst +0.105 ns) and 341 cross between
+       columns (13 below +0.1 ns, worst +0.071 ns between columns 4 and 5,
+       where the two engine roots share only the entry cell). 55 hops carry a
+       buffer or delay cell. r3's routed database has no hop between halves
+       and its worst hop is +0.061 ns.
+     - holds
+     - None
+     - Sign-off ``slack`` in ``shift`` at ff, open. ``make scan-shift``
+       checks the chains' function only.
+   * - T28
+     - Engine loop. No commit after 4449b40 touches ``rtl/``, ``model/`` or
+       ``tb/``, the last RTL change (dba910d, lane stage 3) comes before it,
+       and the margin table of the engine page is unchanged, with u03, d1 and
+       d3 at 0.
+     - holds
+     - None
+     - E1's runs stand
+   * - T29
+     - The west macro group is still early on extraction, and tr6 misses
+       setup. On tr6 at ss the west group's registers arrive at a mean of
+       2.518 ns against 2.727 ns for all of ``clk`` (r3 at the same stage
+       2.542 against 2.830 ns), and the earliest sink of the spread is
+       there (2.399 ns). ``scripts/tree_cells.sh`` on tr6 puts the west
+       group's taps and regions 0.181 and 0.182 ns before the area estimates
+       that the balancing used, the east group's 0.083 ns before them and
+       column 5n's 0.10 ns after them, a range of 0.302 ns of the 0.6 ns
+       budget. Most of the
+       west error arises at the group root's net, which keeps the flow's
+       clock RC (``clk_spine_west_1`` 0.132 ns early, ``clk_spine_east_1``
+       0.045 ns). r3, tr5 and tr6 on r3's placement all put the west group
+       about 0.18 ns early, while tr4 on tr1's placement gave +0.041 ns, so
+       the group RC fitted on tr3 does not carry from one placement to the
+       next. 28 of the 268 first-stage registers of lane 3 lie in the west
+       group's area and hang on its branch. Before any ECO, tr6 reads
+       -0.176 ns at ss in ``func`` (r3 at the same stage -0.054 ns), with 3
+       endpoints below zero, all into those registers. The worst, from
+       ``u_engine.view_slot[6]`` (column 3s, 2.646 ns) to
+       ``lanes[3].lane_unit.stage1_imag_rows[91]`` (2.214 ns), read
+       -0.012 ns on r3's database. Its capture clock is 0.099 ns earlier in
+       tr6 (``clk_region_west_8`` kept clkinv_8 where r3 has clkinv_4) and
+       its data path 0.073 ns longer. r3's sign-off miss was the same case.
+     - high
+     - Keep the engine's registers off the macro groups' branches (hang a
+       ``u_engine`` register that lies in a group's area on the nearest
+       column, or keep the placer out of the channels), and balance the
+       groups against an offset measured on the present placement's route,
+       checked with ``scripts/tree_cells.sh`` before the ECO.
+     - Sign-off ``slack`` on a full run, open. No ECO was run on tr6.
+   * - T30
+     - Slew. On tr6 at ss no group net uses the 0.6 ns of ``CTS_GROUP_SLEW``
+       on extraction (the repeaters' nets reach 0.264 and 0.290 ns, the taps'
+       0.423 ns and the regions' 0.478 ns). The worst tree pin is
+       now ``clk_column_9n/A`` at 0.603 ns, on the net of
+       ``clk_spine_engine_1``, which drives ten column drivers and ten diodes
+       (0.513 ns in r3 with five drivers), and ``clk_spine_engine_0``'s net
+       is at 0.534 ns (r3 0.470 ns). Both are over ``CTS_INNER_SLEW`` and
+       0.147 ns under the SDC's 0.75 ns, and a clkbuf_16 cannot be made
+       larger. At tt the tree's worst pin is 0.385 ns, and the worst register
+       clock pin is 140.3 ps under a clkbuf_2 leaf in column 4n (4 pins over
+       140 ps, none over 150 ps).
+     - low
+     - Log the engine roots' slew after the tree and hold them to
+       ``CTS_INNER_SLEW`` as in T14, or give each root fewer column drivers.
+     - ``make insertion-delay`` (0.75 ns), sign-off ``clocks`` at tt, open
+   * - T31
+     - Antennas. Only the inputs of tree cells above the leaves get a diode,
+       so the 307 region nets, whose loads are leaf buffers and gate copies,
+       have none. Global routing's repair still put 24 diodes on tr6's tree
+       nets (22 on 15 region nets, 2 on ``clk_spine_engine_0``'s net), against
+       36 on r3's at the same stage, and rerouted those nets in its
+       resistance-aware routes. ``check_antennas`` on tr6's 413 tree nets
+       finds no violation. The closest is ``clk_region_engine_1n_0``'s net at
+       0.874 of its met3 side-area limit (349.5 against 400), and 12 nets are
+       above half. The ECO's repair acts on nets above 0.9 of a limit, so the
+       floorplan page's statement that no antenna repair has a reason to
+       route a tree net again holds on tr6 by 2.6% of a limit, not by
+       construction.
+     - low
+     - State in the floorplan page that region nets have no diode, and
+       report the tree nets' worst antenna ratio after detailed routing.
+       The floorplan page now says so; the ratio is not yet reported by a
+       stage.
+     - Sign-off ``antenna`` on a full run, open
+   * - T32
+     - ECO margin against hold. In trial eco3 (r3's second round with
+       0.15 ns) the hold at ff stayed at +0.031 ns through the three sizing
+       passes, reached +0.054 ns after the hold repair and +0.047 ns
+       extracted after the route, as r3 ended at +0.050 ns. The margin
+       changed 36 cells, where r3's round changed 10.
+     - holds
+     - None
+     - Sign-off ``slack`` at ff, open
+   * - T33
+     - Settings and documents. ``CTS_GROUP_SLEW``, ``CTS_GROUP_WIRE_RC`` and
+       ``CTS_ENGINE_WIRE_RC`` are read by ``flow/clock_balance.tcl`` but are
+       neither set in ``flow/flow.mk`` nor in the tree stage's checksum, so
+       changing one does not rebuild the stage (as in T21). The floorplan
+       page's table of levels still gives ``clk_column_0`` to
+       ``clk_column_9`` on the centre line, and its 451 diodes are tr5's
+       (tr6 has 412).
+     - low
+     - Set the three in ``flow/flow.mk`` with ``CTS_SETTINGS``, and update
+       the table and the count. Done: the three are set in ``flow/flow.mk``
+       with the same values and are in the stage's checksum, and the
+       floorplan page's table and count are updated.
+     - none (flow scripts and documents)
+
+No ECO, views or sign-off ran on tr6, and no whole run of 5ef8b90 or later
+exists, so every row's sign-off coverage is open. The sessions read the kit's
+Liberty views directly rather than the sign-off's copies, and on r3's final
+database they read -0.050 ns at ss and +0.047 ns at ff where the sign-off
+gave -0.051 and +0.050 ns. Trial eco3's figures in T32 come from its own log
+and the run record, not from a new session. The diodes' effect in T25 was
+measured with the diodes disconnected on the same tree, not on a tree
+balanced without them.

@@ -360,16 +360,16 @@ below the port. The tree builder makes only the tree of ``ring_clk``.
      - clkinv_16
      - beside the port, so that the port's own net stays short
    * - 2, roots
-     - ``clk_spine_west``, ``clk_spine_east``; ``clk_spine_engine_west``,
-       ``clk_spine_engine_east``
+     - ``clk_spine_west``, ``clk_spine_east``; ``clk_spine_engine_0``,
+       ``clk_spine_engine_1``
      - clkinv_16; clkbuf_16
      - centre of the strip
    * - 3, branches
-     - ``clk_spine_west_1``, ``clk_spine_east_1``; ``clk_column_0`` to
-       ``clk_column_9``
+     - ``clk_spine_west_1``, ``clk_spine_east_1``; ``clk_column_0s`` to
+       ``clk_column_9s`` and ``clk_column_0n`` to ``clk_column_9n``
      - clkinv_16; clkbuf_16
      - middle of each macro group's channel; middle of each tenth of the
-       engine's width, on the centre line
+       engine's width, 5 um south and north of the centre line
    * - 4, taps
      - ``clk_tap_*``
      - clkbuf_16
@@ -449,11 +449,17 @@ r3, trial tr5); with two, trial tr6 on r3's placement gave at most
 0.603 ns anywhere in the tree and a spread of 0.567 ns.
 
 Every tree cell above the leaves gets a diode at its input when the tree is
-built (451 on r3's placement). In run r3 the ECO's antenna repair, which
+built (412 in trial tr6). The region nets, whose loads are leaf buffers and
+gate copies, get none; global routing's repair put 24 diodes on 15 of them
+and on one engine root's net in tr6, and routed those nets again with the
+resistance-aware option. In run r3 the ECO's antenna repair, which
 checks with a 10% margin, put diodes on engine column 5's net and routed it
 again without the resistance-aware option, and its tap inputs went from
-0.731 to 0.78 ns of slew; with a diode at each input no antenna repair has
-a reason to route a tree net again.
+0.731 to 0.78 ns of slew. With a diode at each input, no tree net of tr6
+was above 0.874 of an antenna limit after detailed routing
+(``clk_region_engine_1n_0``, met3), so the ECO's repair, which acts above
+0.9, had none to route again; this holds by that margin, not by
+construction.
 
 The balancing also estimates the tree's own nets with a clock wire RC for
 their area: 0.216 ohm/um and 0.168 fF/um in the macro groups, 0.758 ohm/um

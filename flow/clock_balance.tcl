@@ -70,8 +70,8 @@ proc tree_slew {inst} {
 # pulled up by its high-fanout column nets, whose routes run longer than
 # their estimates). The spine's nets keep the flow's clock RC.
 set tree_wire_rc [dict create \
-  group  [setting CTS_GROUP_WIRE_RC  {0.216e-3 0.168e-3}] \
-  engine [setting CTS_ENGINE_WIRE_RC {0.758e-3 0.2075e-3}]]
+  group  [split [setting CTS_GROUP_WIRE_RC 0.216e-3,0.168e-3] ,] \
+  engine [split [setting CTS_ENGINE_WIRE_RC 0.758e-3,0.2075e-3] ,]]
 
 # Slew limit of a driver above the leaves. In the macro groups the inner
 # limit binds before the size steps reach the engine's arrival: in release
