@@ -902,7 +902,10 @@ sets up its own sessions. Rows whose case holds say so in the severity column.
        ``u_engine`` register that lies in a group's area on the nearest
        column, or keep the placer out of the channels), and balance the
        groups against an offset measured on the present placement's route,
-       checked with ``scripts/tree_cells.sh`` before the ECO.
+       checked with ``scripts/tree_cells.sh`` before the ECO. Done for the
+       first: an engine register or gate copy in a group's strip hangs on
+       the nearest column (routed trial tr7, run record After release 1.0).
+       The groups are not balanced against a measured offset.
      - Sign-off ``slack`` on a full run, open. No ECO was run on tr6.
    * - T30
      - Slew. On tr6 at ss no group net uses the 0.6 ns of ``CTS_GROUP_SLEW``

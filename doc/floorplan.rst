@@ -393,7 +393,11 @@ into a macro group four, and the stage stops with an error if any clock pin
 of ``clk`` sees an odd number (seen with buffers as region drivers: "cts:
 9645 clock pins of clk see an odd number of inverters"). Each sink belongs to the
 branch of its part of the strip (the channel of its macro group, or its tenth
-of the engine). Below a branch the tree is built from the sinks up, with
+of the engine). An engine register or gate copy that the placer put in a
+macro group's strip hangs on the nearest engine column instead: the groups'
+long nets extract about 0.18 ns earlier than their estimates on r3's
+placement, and every setup miss of r3 and trial tr6 was a path from the
+engine into the 28 to 33 lane registers just inside the west group's strip. Below a branch the tree is built from the sinks up, with
 clusters of a fixed size at each level, so that every tap and region drives
 about as much as the others of its level. The spine's nets keep the default width and
 spacing: with twice both (close-1) the detailed router left five of them open.

@@ -212,12 +212,18 @@ foreach {name parent master x y} $spine {
 # place of a leaf buffer. Each sink belongs to the branch of its part of the
 # strip: the channel repeater of its macro group, or the column driver of
 # its tenth of the engine and its side of the centre line.
-proc branch_of {x y} {
+# An engine register that the placer put in a macro group's strip hangs on
+# the nearest column instead. The groups' long nets come out of extraction
+# earlier than any estimate and vary from route to route (about 0.18 ns early
+# in the west in r3 and trial tr6), and in r3 and tr6 every setup miss was a
+# path from the engine into the 28 to 33 lane registers just inside the west
+# group's strip.
+proc branch_of {x y {engine 0}} {
   global west_group_x1 east_group_x0 engine_width columns dbu centre_y
   set x [expr {$x / double($dbu)}]
-  if {$x < $west_group_x1} { return clk_spine_west_1 }
-  if {$x > $east_group_x0} { return clk_spine_east_1 }
-  set column [expr {min($columns - 1, int($columns * ($x - $west_group_x1) / $engine_width))}]
+  if {!$engine && $x < $west_group_x1} { return clk_spine_west_1 }
+  if {!$engine && $x > $east_group_x0} { return clk_spine_east_1 }
+  set column [expr {max(0, min($columns - 1, int(floor($columns * ($x - $west_group_x1) / $engine_width))))}]
   return clk_column_${column}[expr {$y / double($dbu) < $centre_y ? "s" : "n"}]
 }
 proc short_name {branch} {
@@ -263,7 +269,7 @@ foreach sink [sinks $clock_net] {
   if {[string match clk_spine_entry [$inst getName]]} continue
   lassign [$sink getAvgXY] ok x y
   if {!$ok} { lassign [$inst getLocation] x y }
-  set tap [branch_of $x $y]
+  set tap [branch_of $x $y [string match u_engine.* [$inst getName]]]
   if {[$inst getMaster] eq $core_gate} {
     dict lappend leaf_pins $tap [list $sink $x $y]
   } elseif {[[$inst getMaster] isBlock]} {
