@@ -892,6 +892,63 @@ it (r3: -0.050 ns), hold +0.047 ns at ff, 0 markers and no antenna net.
 Every ECO round measured so far lost 0.10 to 0.17 ns to its route, and the
 default margin is now 0.15 ns.
 
+Engine registers off the group branches (trial tr7)
+---------------------------------------------------
+
+The review of the changes after r3 (design review, rows T23 to T33) timed
+tr6 before any ECO: -0.176 ns at ss extracted, 3 endpoints, all into lane
+3's first-stage registers that the placer put just inside the west macro
+group's strip (33 engine registers within 200 um of the group's east edge,
+32 of them within 100 um), and so on the west group's branch. On r3's
+placement that branch extracts about 0.18 ns before its estimates (r3, tr5,
+tr6), and the worst path, from ``u_engine.view_slot[6]`` in column 3s
+(2.646 ns) into ``lanes[3].lane_unit.stage1_imag_rows[91]`` (2.214 ns), lost
+0.43 ns to skew. r3's sign-off miss was the same case.
+
+The tree stage now hangs an engine register or gate copy that lies in a
+group's strip on the nearest engine column (a7e2b51); on r3's placement six
+leaves move from the west group to column 0. tr7 ran that tree stage on
+r3's placement through global and detailed routing and extraction at 6
+threads (tr6 ran at 8), and was timed with one corner a session:
+
+.. code-block:: text
+
+   grt: final, slow setup WNS 0.023 ns, TNS 0.00 ns, hold WNS 0.443 ns, TNS 0.00 ns
+   insertion: clk slow func sinks 7975 (macros 8, 8 tied clock pins left out) min 2.437 mean 2.707 max 2.939 ns
+   insertion: clk spread 0.502 ns within 0.600 ns at ss
+   insertion: slew slow func pins 13697 max 0.550 ns at clk_column_0n/A, limit 0.750 ns, 0 over
+   levels: depth 3,    22 cells, arrival 1.290 to 1.620 ns (mean 1.545), own delay 0.400 to 0.613 ns
+   levels: depth 6,  2256 cells, arrival 2.437 to 2.938 ns (mean 2.702), own delay 0.296 to 0.616 ns
+
+.. list-table:: Routed and extracted, before any ECO, on r3's placement
+   :header-rows: 1
+
+   * - Figure
+     - tr6
+     - tr7
+   * - End of global routing, ss
+     - -0.053 ns
+     - +0.023 ns
+   * - Setup at ss, extracted
+     - -0.176 ns, 3 endpoints
+     - +0.045 ns
+   * - Hold at ff, extracted
+     - +0.071 ns
+     - +0.062 ns
+   * - ``clk`` latest sink, spread
+     - 2.966 ns, 0.567 ns
+     - 2.939 ns, 0.502 ns
+   * - Largest tree slew at ss
+     - 0.603 ns (``clk_column_9n/A``)
+     - 0.550 ns (``clk_column_0n/A``)
+
+The setup and hold figures of both trials come from the review's timing
+session (Liberty views of the kit, the SDC of ``func``, propagated clocks,
+on-chip variation), not from the sign-off. No ECO, views or sign-off ran on
+tr7. The west group is still early against its estimates; it no longer
+captures engine paths, and the groups are not balanced against a measured
+offset.
+
 Not done
 --------
 

@@ -587,3 +587,14 @@ standard-cell area as placed.
      - 0 markers
      -
      - :doc:`after-release-1`
+   * - tr7
+     - a7e2b51 (r3's placement)
+     - trial: engine registers in a group's strip on the nearest column, global and detailed routing, extracted (6 threads); clk spread 0.502 ns, latest 2.939 ns, largest tree slew 0.550 ns
+     -
+     - +0.045 extracted, before any ECO
+     - 0.00
+     - +0.062
+     - 0
+     - 0 markers
+     -
+     - :doc:`after-release-1`
