@@ -83,7 +83,10 @@ Size
 
 The figures come from the IHP synthesis of run r2 (``make ihp-synth`` within
 its ``make signoff``, RTL of f352f3c, which has the lane's third stage of
-dba910d). Run ``make ihp-synth`` again to refresh them. For release 1.0 (run
+dba910d). The reference netlist of release 1.1 (run r6, c22a916) is the
+same file as r2's and r3's (same SHA-256 checksum), since no RTL or
+synthesis setting has changed since, so every table of this page stands for
+release 1.1. Run ``make ihp-synth`` again to refresh them. For release 1.0 (run
 r1, RTL ee73d5a) the same target gave 145,402 cells from Yosys (73,170 of
 them buffers), 72,232 without buffers, and 78,693 in the reference netlist
 (6,461 buffers, 8,059 flip-flops). The area is the sum of the cells'

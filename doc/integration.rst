@@ -8,11 +8,9 @@ and bring it up. The ports and registers are on the interface page, and the
 outline, pins and power grid on the floorplan page.
 
 The figures of the clock, input hold, power and IR drop sections come from
-the release run r1 of release 1.0 (RTL ee73d5a, sign-off at commit 5fe10fd):
-its routed database, the hand-off views written from it by ``make
-signoff``, and the sign-off run of the same database, which ends in SIGNOFF
-OPEN (setup at ss, slew at ss and two antenna nets are open), so the block
-is not signed off. The figures of the timing-model check further down come
+run r6 of release 1.1 (commit c22a916): its routed database, the hand-off
+views written from it by ``make signoff``, and the sign-off run of the same
+database, which ends in SIGNOFF PASS. The figures of the timing-model check further down come
 from eco-4 (RTL f911408, flow 363587c), with close-1's and r1's results
 given after them. ``make integration-figures``
 prints them again from the views folder and the sign-off report, so you can
@@ -100,13 +98,12 @@ Balance your clock tree to the mean arrival of ``clk`` at the block's
 registers. The table gives the arrival midway between the early and the late
 (5% derated) arrival, its spread over every register and SRAM clock pin, and
 the latest late arrival, which is the figure that the floorplan page's
-target of 3.5 ns at ss applies to. r1 misses that target by 0.437 ns
-(``make insertion-delay`` fails on it). At every corner the earliest pin is
-an engine view register (``view_slot[5]``), and the latest a register of the
-engine's register file (``register_file[22]``) at ss and tt and an input
-stage register at ff.
+target of 3.5 ns at ss applies to. r6 meets it with 0.557 ns to spare. At
+every corner the earliest pin is a first-stage register of lane 1
+(``stage1_imag_rows[128]``), and the latest a lane input register
+(``ports[0].copies[0].pick``).
 
-.. list-table:: Insertion delay of ``clk``, r1 (ns)
+.. list-table:: Insertion delay of ``clk``, r6 (ns)
    :header-rows: 1
 
    * - Corner
@@ -115,23 +112,23 @@ stage register at ff.
      - Max
      - Latest, late
    * - ss, 1.60 V, 100 C
-     - 3.363
-     - 2.161
-     - 3.749
-     - 3.937
+     - 2.581
+     - 2.325
+     - 2.803
+     - 2.943
    * - tt, 1.80 V, 25 C
-     - 1.875
-     - 1.224
-     - 2.078
-     - 2.182
+     - 1.435
+     - 1.299
+     - 1.556
+     - 1.634
    * - ff, 1.95 V, -40 C
-     - 1.223
-     - 0.797
-     - 1.345
-     - 1.412
+     - 0.956
+     - 0.869
+     - 1.038
+     - 1.090
 
 ``ring_clk`` reaches its 278 registers with its latest late arrival at a mean
-of 3.455 ns at ss (3.369 to 3.535 ns), 1.954 ns at tt and 1.298 ns at ff
+of 3.657 ns at ss (3.562 to 3.775 ns), 2.020 ns at tt and 1.328 ns at ff
 (``make insertion-delay``), within the 5.0 ns that the floorplan page derives
 from the ring interface.
 
@@ -142,9 +139,10 @@ With ideal edges at the data inputs, data that changes exactly at the early
 mean clock arrival gives the hold slack below in the timing models. Where it
 is negative, your launch path (clock-to-output and wire) must take at least
 the amount in the last column after your own clock arrival, if your tree is
-balanced to the block's mean. Only the north inputs need it, at ff.
+balanced to the block's mean. In r6 every slack is positive, so none needs
+it.
 
-.. list-table:: Input hold slack with ideal edges, r1 models (ns)
+.. list-table:: Input hold slack with ideal edges, r6 models (ns)
    :header-rows: 1
 
    * - Inputs
@@ -153,24 +151,24 @@ balanced to the block's mean. Only the north inputs need it, at ff.
      - ff
      - You must give
    * - North (``in_*``)
-     - 0.172
-     - 0.066
-     - -0.011
-     - 0.011 at ff
+     - 0.574
+     - 0.262
+     - 0.128
+     - nothing
    * - South (``out_ready``)
-     - 1.611
-     - 0.848
-     - 0.529
+     - 1.619
+     - 0.857
+     - 0.532
      - nothing
    * - Ring (``ring_in_*``)
-     - 4.346
-     - 2.365
-     - 1.523
+     - 4.021
+     - 2.160
+     - 1.379
      - nothing
    * - Scan inputs (``scan_in``)
-     - 0.687
-     - 0.306
-     - 0.175
+     - 0.674
+     - 0.302
+     - 0.176
      - nothing
 
 The first views of eco-4 reported a hold WNS of -0.093 ns at ff (-0.096 ns
@@ -181,15 +179,15 @@ no clock driver.
 Power and IR drop
 -----------------
 
-The sign-off run of r1 gives 137.2 mW at ss on the workload (mode
-``func``). The eight SRAMs take 66.1 mW of it, 48.2%, counted from what
+The sign-off run of r6 gives 133.9 mW at ss on the workload (mode
+``func``). The eight SRAMs take 66.1 mW of it, 49.4%, counted from what
 their typical-only Liberty view and the sign-off configuration (6 mW a
 macro) state, so the total and the share are estimates. The clock tree
-takes 23.2 mW and leakage 0.69 mW.
+takes 17.6 mW and leakage 0.72 mW.
 
-The static IR drop is 1.51% on ``VDD`` (24.2 mV) and 1.60% on ``VSS``
-(25.6 mV), against a limit of 3%, both in the middle of the strip (x of
-about 2,900 um), farthest from the feeds. It rests on the SRAM power above and is an estimate as
+The static IR drop is 1.45% on ``VDD`` (23.1 mV) and 1.52% on ``VSS``
+(24.3 mV), against a limit of 3%, both in the middle of the strip (x of
+about 2,860 to 2,880 um), farthest from the feeds. It rests on the SRAM power above and is an estimate as
 well. The analysis feeds each net at both ends of its seven met5 straps, at
 x = 4.0 um and x = 5,694.94 um:
 

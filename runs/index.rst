@@ -587,6 +587,17 @@ standard-cell area as placed.
      - 0 markers
      -
      - :doc:`after-release-1`
+   * - r4
+     - 7482be6
+     - ``make signoff`` from a clean clone, untouched; SIGNOFF FAIL ccic (27 passed; failed: slack, electrical, each on a pending row under which nothing failed); all 7 own scripts pass (clk spread 0.564 ns)
+     - 80,272 synthesized
+     - +0.146
+     - 0.00
+     - +0.070
+     - 0
+     - DRC and LVS clean; antenna 0 nets; 0 slew pins
+     - 51.97% util.
+     - :doc:`after-release-1`
    * - tr7
      - a7e2b51 (r3's placement)
      - trial: engine registers in a group's strip on the nearest column, global and detailed routing, extracted (6 threads); clk spread 0.502 ns, latest 2.939 ns, largest tree slew 0.550 ns
@@ -597,4 +608,15 @@ standard-cell area as placed.
      - 0
      - 0 markers
      -
+     - :doc:`after-release-1`
+   * - r6
+     - c22a916
+     - release 1.1: ``make signoff`` from a clean clone, untouched; SIGNOFF PASS ccic (29 passed); all 7 own scripts pass (clk spread 0.501 ns, latest 2.943 ns); IHP reference 7 of 7
+     - 80,272 synthesized
+     - +0.129
+     - 0.00
+     - +0.061
+     - 0
+     - DRC and LVS clean; antenna 0 nets; 0 slew pins
+     - 51.96% util.
      - :doc:`after-release-1`

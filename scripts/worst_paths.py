@@ -36,7 +36,7 @@ def main():
     if not found:
         sys.exit(f"worst_paths: no path{' of group ' + group if group else ''} in {report}")
     slack, block = min(found, key=lambda entry: entry[0])
-    print(f"# worst of {len(found)} paths in {report}: slack {slack:.4f} ns")
+    print(f"# written by scripts/worst_paths.py: worst of {len(found)} paths in {report}, slack {slack:.4f} ns")
     print(block)
 
 
