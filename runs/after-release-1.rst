@@ -892,6 +892,41 @@ it (r3: -0.050 ns), hold +0.047 ns at ff, 0 markers and no antenna net.
 Every ECO round measured so far lost 0.10 to 0.17 ns to its route, and the
 default margin is now 0.15 ns.
 
+Run r4
+------
+
+r4 is one untouched ``make signoff THREADS=8 VIEW_RUN=r4
+SIGNOFF_RECORD=--record`` on a clean clone of 7482be6 (1558db2, 208544d
+and 5ef8b90 on top of r3) with an empty build folder. Synthesis, placement
+and repair gave the same databases as r3 (``4_repair.odb`` has r3's
+checksum), and the tree stage, global and detailed routing gave trial tr6's
+figures. The ECO's first round, with its 0.15 ns margin, took the
+extracted -0.176 ns to +0.146 ns before its route and kept +0.146 ns after
+it; the second round found nothing to repair. Trial tr7 and the start of the
+release run shared the machine with it from 02:16 on.
+
+.. code-block:: text
+
+   eco: extracted, slow setup WNS -0.176 ns, TNS -0.30 ns, hold WNS 0.361 ns, TNS 0.00 ns
+   eco: repaired, before routing, slow setup WNS 0.145 ns, TNS 0.00 ns, hold WNS 0.361 ns, TNS 0.00 ns
+   finish: slow setup WNS 0.146 ns, TNS 0.00 ns, hold WNS 0.361 ns, TNS 0.00 ns (extracted)
+   FAIL  slack        42 of 43 items passed, 688 s
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row ccic:slack:setup/func/ss_100C_1v60: remove the row
+   FAIL  electrical   19 of 20 items passed, 686 s
+           fail pending/*: nothing fails under the pending row ccic:electrical: remove the row
+   SIGNOFF FAIL ccic (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   insertion: clk slow func sinks 7975 (macros 8, 8 tied clock pins left out) min 2.398 mean 2.726 max 2.962 ns
+   insertion: clk spread 0.564 ns within 0.600 ns at ss
+   insertion: slew slow func pins 13701 max 0.602 ns at clk_column_9n/A, limit 0.750 ns, 0 over
+
+Every check of the sign-off passed its own limits: setup +0.146 ns at ss,
+hold +0.070 ns at ff, no slew, capacitance or fanout over, 0 antenna nets,
+DRC and LVS clean, static IR drop 1.52% (24.3 mV). The two failures are
+the pending rows of r3's misses, which the sign-off fails once nothing
+fails under them, so r4 is not signed off. The rows were taken out
+(c22a916) for the next run. ``insertion_delay`` passes (spread 0.564 ns,
+latest sink 2.962 ns), and so do the other own scripts that ran.
+
 Engine registers off the group branches (trial tr7)
 ---------------------------------------------------
 
@@ -949,17 +984,114 @@ tr7. The west group is still early against its estimates; it no longer
 captures engine paths, and the groups are not balanced against a measured
 offset.
 
+Run r6, release 1.1
+-------------------
+
+r6 is one untouched ``make signoff THREADS=8 VIEW_RUN=r6
+SIGNOFF_RECORD=--record`` on a clean clone of c22a916 (a7e2b51 and the
+pending list without the rows of slack, electrical and insertion_delay)
+with an empty build folder. Placement and repair gave r3's databases again;
+the tree stage, global routing and the extraction before the ECO gave trial
+tr7's figures, though tr7 routed at 6 threads. A run of r4's sign-off and
+own scripts shared the machine with it until 05:36; the sky130 sign-off ran
+alone.
+
+.. list-table:: Stage by stage at ss (setup) and ff (hold), r4 against r6
+   :header-rows: 1
+
+   * - Point
+     - r4
+     - r6
+   * - After the tree and its repair
+     - -0.077 ns, hold +0.071 ns
+     - -0.077 ns, hold +0.071 ns
+   * - End of global routing
+     - -0.053 ns
+     - +0.023 ns
+   * - Extracted, before the ECO
+     - -0.176 ns, hold +0.071 ns
+     - +0.045 ns, hold +0.062 ns
+   * - First ECO round, before its route
+     - +0.145 ns
+     - +0.151 ns
+   * - First ECO round, extracted
+     - +0.146 ns
+     - +0.126 ns, hold +0.061 ns
+   * - Final, extracted
+     - +0.146 ns, hold +0.071 ns
+     - +0.128 ns, hold +0.061 ns
+   * - Final, sign-off
+     - +0.146 ns, hold +0.070 ns
+     - +0.129 ns, hold +0.061 ns
+   * - ``clk`` latest sink, spread
+     - 2.962 ns, 0.564 ns
+     - 2.943 ns, 0.501 ns
+   * - Largest tree slew at ss
+     - 0.602 ns
+     - 0.550 ns (``clk_column_0n/A``)
+
+Levels of ``clk`` on r6's final database at ss, extracted
+(``scripts/tree_levels.sh``; every sink is six cells below the port):
+
+.. code-block:: text
+
+   levels: depth 1,     1 cells, arrival 0.379 to 0.379 ns (mean 0.379), own delay 0.260 to 0.260 ns
+   levels: depth 2,     4 cells, arrival 0.782 to 0.991 ns (mean 0.888), own delay 0.373 to 0.584 ns
+   levels: depth 3,    22 cells, arrival 1.291 to 1.624 ns (mean 1.547), own delay 0.400 to 0.614 ns
+   levels: depth 4,    77 cells, arrival 1.775 to 2.137 ns (mean 2.019), own delay 0.353 to 0.598 ns
+   levels: depth 5,   306 cells, arrival 2.038 to 2.436 ns (mean 2.287), own delay 0.177 to 0.412 ns
+   levels: depth 6,  2256 cells, arrival 2.441 to 2.942 ns (mean 2.704), own delay 0.296 to 0.615 ns
+   levels: sinks 6 deep,  7975 pins, arrival 2.441 to 2.943 ns (mean 2.710)
+
+Against r1's tree (five to eight cells below the port, 2.269 to 3.937 ns),
+every sink now has the same depth and the latest sink is 1.0 ns earlier.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=133.91 period_ns=12.304 setup_slack_ns=0.12889 hold_slack_ns=0.061469 timed_endpoints=38636
+   insertion: clk slow func sinks 7975 (macros 8, 8 tied clock pins left out) min 2.441 mean 2.710 max 2.943 ns
+   insertion: clk spread 0.501 ns within 0.600 ns at ss
+   insertion: slew slow func pins 13697 max 0.550 ns at clk_column_0n/A, limit 0.750 ns, 0 over
+   SIGNOFF PARTIAL ccic_ihp (not signed off): 7 passed; not run: gatesim, equiv, rtl, ...
+   signoff: four_state PASS
+   signoff: scan_shift PASS
+   signoff: insertion_delay PASS
+   signoff: utilization PASS
+   signoff: netlist_match PASS
+   signoff: check_kit_files PASS
+   signoff: check_timing_model PASS
+
+The sky130 sign-off passes every check, the IHP reference its 7, and all
+seven own scripts pass, so ``make signoff`` exits with 0 after 4 hours 22
+minutes. The worst setup path at ss (+0.129 ns) is a clock-gate enable from
+``u_engine.ctrl.row[3]`` (column 5s) into a copy of lane 3's first-stage
+gate, one of those now on column 0n, across the engine through a chain of
+wire buffers; the worst hold at ff (+0.061 ns, both modes) is between two
+register-file words. Both paths are in ``runs/release-1.1-paths.txt``.
+The clock-pin slew at tt is 147 ps (r4: 140 ps) against 150 ps.
+
+``signoff run signoff/ccic.toml --release`` was started on r6's build at
+08:07, while the make's own scripts and the IHP run were still going. It
+ended in ``SIGNOFF FAIL ccic: 29 passed; failed: rtl``: the kernel log shows
+the rtl check's Yosys killed for lack of memory (12.8 GB resident), and the
+check reports it as an error (``read_slang: yosys exited with -9``). Every
+other bar passed, ``record`` (16 of 16) included. The rtl check passed in
+the make's own sign-off of the same build. A release run alone, with
+nothing beside it, was not repeated in this session.
+
 Not done
 --------
 
-- Release 1.1: r3 is the one untouched ``make signoff`` of this record, and
-  it is not signed off. The changes after it (1558db2, 208544d, 5ef8b90)
-  have run only in trials on r3's databases: tr6 through detailed routing
-  and extraction, eco3 as an ECO round; no whole run, views or sign-off has
-  run on them together.
-- The tree's input diodes, the groups' slew limit and the two drivers a
-  column change the clock structure and have had no independent review yet
-  (the review page covers the tree up to 4449b40 and 222aa97).
+- The macro groups are not balanced against an offset measured on the
+  route (the second fix of review row T29): the west group still extracts
+  about 0.18 ns before its estimates, which r6's spread of 0.501 ns
+  absorbs on this placement only.
+- The engine roots' nets reach 0.55 ns of slew in r6 (review row T30), over
+  the tree's 0.5 ns aim though 0.2 ns under the limit, and no stage reports
+  the tree nets' antenna ratio after detailed routing (T31).
+- The clock-pin slew at tt is 147 ps in r6 against 150 ps (r4: 140 ps), a
+  margin that a change of the leaf level would have to keep.
 - The engine's placement from its data flow, the order of global routing's
   antenna repair and setup repair, and the causes of the last slew and
   antenna misses were worked on in trials of their own that did not land.

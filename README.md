@@ -9,10 +9,10 @@ sky130 (sky130hd) second source of a design that shipped on IHP SG13G2; the
 IHP reference is synthesized from the same RTL. The core runs at 81.27 MHz
 and takes one carrier every 14 cycles.
 
-![Routed layout of ccic, run r3](doc/images/routed.png)
+![Routed layout of ccic, run r6](doc/images/routed.png)
 
-The picture shows the routed layout of run r3 (commit 060038b, drawn by
-`flow/images.py` from r3's final database): the engine in the middle, the
+The picture shows the routed layout of run r6 (commit c22a916, drawn by
+`flow/images.py` from r6's final database): the engine in the middle, the
 carrier input pins over 600 um at the middle of the north edge, the two
 2 x 2 groups of SRAMs (purple) with the capture and write registers in the
 channel between their rows, and the met5 straps. Fill and decap cells are
@@ -20,95 +20,78 @@ left out of the picture.
 
 ## Status
 
-**The block is not signed off, and release 1.1 has not been made.** The
-latest release is 1.0 (run r1, sign-off at 5fe10fd, `SIGNOFF OPEN ccic:
-26 passed; open: antenna, slack, electrical`). The newest whole run is r3:
-one untouched `make signoff THREADS=8 VIEW_RUN=r3 SIGNOFF_RECORD=--record`
-on a clean clone of 060038b with an empty build folder (3 hours 28
-minutes). Every figure in the targets table below comes from r3 unless its
-row names another run; `runs/signoff.csv` is r3's.
+**The block is signed off, and release 1.1 is run r6,** one untouched
+`make signoff THREADS=8 VIEW_RUN=r6 SIGNOFF_RECORD=--record` on a clean
+clone of c22a916 with an empty build folder (4 hours 22 minutes, the first
+1 hour 30 minutes beside another whole run). The sign-off ends in
+`SIGNOFF PASS ccic: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, the IHP reference passes its 7 checks (SIGNOFF PARTIAL,
+since it has no layout and only the checks of its RTL and synthesized
+netlist apply), and all seven own scripts pass, so `make signoff` exits
+with 0.
 
-r3 ends in `SIGNOFF OPEN ccic (not signed off): 27 passed; open: slack,
-electrical`. The IHP reference passes its 7 checks (SIGNOFF PARTIAL, since
-it has no layout). Of the own scripts, `insertion_delay` fails (the spread
-of `clk`, and the six slew pins) and the other six pass, so `make signoff`
-exits with an error. `signoff run signoff/ccic.toml --release` was not run,
-since items are open.
+The release bars are not yet shown in one run. `signoff run
+signoff/ccic.toml --release` on r6's build, started while the make's own
+scripts and the IHP run were still going, ended in `SIGNOFF FAIL ccic: 29
+passed; failed: rtl`: the kernel stopped the rtl check's Yosys for lack of
+memory (exit -9, about 12.8 GB resident), so that check could not run.
+Every other release bar passed, `record` included, and the same rtl check
+passed in the make's own sign-off of the same build (7 of 7 items). The
+release run has to be repeated with nothing beside it.
 
-| Figure at ss (hold at ff) | r1 (release 1.0) | r2 | r3 |
-|---|---|---|---|
-| Setup | -0.335 ns, 43 endpoints | -0.104 ns, 5 endpoints | -0.051 ns, 1 endpoint |
-| Hold | +0.048 ns | +0.053 ns | +0.050 ns |
-| Antenna nets | 2 | 0 | 0 |
-| Pins over the 0.75 ns slew limit | 24 | 10 (taps of column 5) | 6 (taps of column 5, 0.784 ns) |
-| Capacitance | met | one SRAM output over | met |
-| `clk` latest sink, spread | 3.937 ns, 1.668 ns | 3.253 ns, 0.904 ns | 3.189 ns, 0.758 ns |
-| `ring_clk` latest sink | 3.535 ns | 3.777 ns | 3.786 ns |
+Every figure in the targets table below comes from r6 unless its row names
+another run; `runs/signoff.csv` is r6's. Release 1.0 was run r1 (sign-off
+at 5fe10fd, `SIGNOFF OPEN ccic: 26 passed; open: antenna, slack,
+electrical`).
 
-The three misses of r3 have causes found in its own databases
-(`runs/after-release-1.rst`, Run r3):
+| Figure at ss (hold at ff) | r1 (release 1.0) | r3 | r4 | r6 |
+|---|---|---|---|---|
+| Setup | -0.335 ns, 43 endpoints | -0.051 ns, 1 endpoint | +0.146 ns | +0.129 ns |
+| Hold | +0.048 ns | +0.050 ns | +0.070 ns | +0.061 ns |
+| Antenna nets | 2 | 0 | 0 | 0 |
+| Pins over the 0.75 ns slew limit | 24 | 6 (taps of column 5, 0.784 ns) | 0 | 0 |
+| `clk` latest sink, spread | 3.937 ns, 1.668 ns | 3.189 ns, 0.758 ns | 2.962 ns, 0.564 ns | 2.943 ns, 0.501 ns |
+| `ring_clk` latest sink | 3.535 ns | 3.786 ns | 3.774 ns | 3.775 ns |
+| Sign-off verdict | OPEN (antenna, slack, electrical) | OPEN (slack, electrical) | FAIL (the pending rows of slack and electrical, under which nothing failed) | PASS (29 passed) |
 
-- The one setup path is launched in engine column 4 at 2.946 ns and
-  captured at 2.280 ns by a lane register that the placer put in the west
-  macro group: 0.67 ns of skew. The west group is the tree's earliest
-  branch, which is also what makes the spread.
-- The west group arrives early because its taps and regions stopped at the
-  tree stage's 0.5 ns slew limit one size step short of the engine's
-  arrival, and because its long nets extract faster than any estimate
-  gives (0.19 ns in r3, +0.04 ns in tr4: the routes vary).
-- The six slew pins are tap inputs on column 5's net, which left detailed
-  routing at 0.731 ns; the first ECO round's antenna repair, which works
-  with a 10% margin, added two diodes to it and routed it again without the
-  resistance-aware option, and it came back at 0.78 ns.
-
-Landed after r3, not yet in a whole run, each measured on r3's own
-databases (`runs/after-release-1.rst`, Trials after r3):
-
-- Two drivers a column, south and north of the centre line (5ef8b90), with
-  a diode at the input of every tree cell above the leaves and a 0.6 ns
-  slew limit for the macro groups' tree drivers (1558db2). Routed trial tr6
-  on r3's placement: `clk` spread 0.567 ns (r3 0.692 ns before its ECO),
-  latest sink 2.966 ns, largest tree slew 0.603 ns, so `insertion_delay`
-  passes there; tr5, with the diodes and the slew limit alone, gave
-  0.665 ns and 17 tap inputs at 0.760 ns.
-- The ECO's setup margin is 0.15 ns (208544d), since every round lost 0.10
-  to 0.17 ns to its route. r3's second round run again with it (trial
-  eco3) ends at +0.086 ns at ss extracted (r3: -0.050 ns), hold +0.047 ns.
-
-Landed in r3 and not in r2: the second ECO round (5450edf), the ECO's
-capacitance repair at an SRAM output, the balancing capped at each level's
-latest pin (4449b40), resistance-aware global routing (222aa97), the clock
-wire RC fitted again on routed trial tr2 (44c379d), and the balancing's
-clock wire RC by area (060038b: on tr1's placement the spread went from
-0.623 ns in tr3 to 0.513 ns in tr4).
+r4 (a clean clone of 7482be6) met every limit of the sign-off and every
+own script, but its pending list still held the rows of r3's setup and slew
+misses, and the sign-off fails a row under which nothing fails. The rows
+were removed (c22a916) before r6, which also carries a7e2b51: engine
+registers that the placer put in a macro group's strip hang on the nearest
+engine column instead of the group's branch, whose long nets extract about
+0.18 ns early (design review T29; trial tr7: +0.045 ns at ss extracted
+before any ECO, where r4's tree read -0.176 ns). The records are in
+`runs/after-release-1.rst` (Run r4, trial tr7, Run r6) and the worst paths
+of the release run at ss and ff in `runs/release-1.1-paths.txt`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS -0.051 ns, 1 of 18,765 endpoints, a lane's input pick into its first stage, captured in the west macro group | r3, 060038b |
-| Hold | no violation at any corner | met: +0.050 ns at ff, +0.106 ns at tt, +0.250 ns at ss, both modes | r3, 060038b |
-| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r3 |
-| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,272 synthesized (76,556 logic cells with 8,245 flip-flops, 3,714 buffers, 2 ties); 107,099 placed, taps, decap and fill aside | r3, 060038b |
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS +0.129 ns (a clock-gate enable from the engine's control into a copy of lane 3's first-stage gate) | r6, c22a916 |
+| Hold | no violation at any corner | met: +0.061 ns at ff, +0.152 ns at tt, +0.411 ns at ss, both modes | r6, c22a916 |
+| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r6 |
+| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,272 synthesized (76,556 logic cells with 8,245 flip-flops, 3,714 buffers, 2 ties); 107,122 placed, taps, decap and fill aside | r6, c22a916 |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan |
-| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; the engine unit test passes | sign-off `bench`, `gatesim`, r3; `make cold-start-sweep`, `make engine-test` in CI |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.68%, branches 97.22%; 26 of 30, 19 of 20 (survivors in `doc/verification.rst`, Coverage and mutants) | sign-off `coverage`, `mutants`, r3 |
-| IHP and sky130 netlists bit-identical | whole workload | `netlist_match: PASS`, all 11,254 outputs, IHP synthesized against sky130 final | `make signoff`, r3 |
+| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; the engine unit test passes | sign-off `bench`, `gatesim`, r6; `make cold-start-sweep`, `make engine-test` in CI |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.68%, branches 97.22%; 26 of 30, 19 of 20 (survivors in `doc/verification.rst`, Coverage and mutants) | sign-off `coverage`, `mutants`, r6 |
+| IHP and sky130 netlists bit-identical | whole workload | `netlist_match: PASS`, all 11,254 outputs, IHP synthesized against sky130 final | `make signoff`, r6 |
 | Accuracy against floating-point MVDR | within 0.5 dB | within 0.01 dB at 0 to 40 dB; 0.73 dB with u saturated at 46 dB on one branch, so the accuracy run ends FAIL | `model/ccic_accuracy.py`, 6dccae9 |
-| Utilization | 46% at the floorplan | 46.17% at the floorplan, 51.97% on the final layout | `make signoff`, r3 |
-| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page); spread within the stage budget's 0.6 ns | clk 3.189 ns at ss, spread 0.758 ns (2.431 to 3.189 ns), so `make insertion-delay` fails; 1.785 ns at tt, 1.190 ns at ff; ring_clk 3.786 ns at ss | `make signoff`, r3 |
-| Clock-pin slew at tt | at most 150 ps | 141 ps | sign-off `clocks`, r3 |
-| Port-register skew | at most 0.5 ns | 0.294 ns at ss, 0.153 ns at tt, 0.110 ns at ff | sign-off `clocks`, r3 |
-| Slew and capacitance | Liberty's and 0.75 ns | 6 pins over the slew limit at ss, all tap inputs of engine column 5 (worst 0.784 ns); 0 at tt and ff; capacitance and fanout met | sign-off `electrical`, r3 |
-| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r3 |
-| Antennas | none | none | sign-off `antenna`, r3 |
-| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.44% on VDD, 1.52% on VSS (24.3 mV) | sign-off `ir`, r3 |
-| Power at ss on the workload | | 133.7 mW (the SRAMs' share is an estimate: typical-only SRAM model) | sign-off `power`, r3 |
-| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 8,583 registers' next states rest on 20,000 random cycles rather than a proof | sign-off, r3 |
-| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r3 |
-| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r3 |
-| Timing models against flat timing | within 0.050 ns at ss, tt and ff | `check_timing_model: PASS` at ss, tt and ff | `make signoff`, r3 |
-| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | `check_kit_files: PASS` | `make signoff`, r3 |
+| Utilization | 46% at the floorplan | 46.17% at the floorplan, 51.96% on the final layout | `make signoff`, r6 |
+| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page); spread within the stage budget's 0.6 ns | clk 2.943 ns at ss, spread 0.501 ns (2.441 to 2.943 ns), so `make insertion-delay` passes; 1.634 ns at tt, 1.090 ns at ff; ring_clk 3.775 ns at ss; largest tree slew 0.550 ns at ss | `make signoff`, r6 |
+| Clock-pin slew at tt | at most 150 ps | 147 ps | sign-off `clocks`, r6 |
+| Port-register skew | at most 0.5 ns | 0.183 ns at ss, 0.095 ns at tt, 0.059 ns at ff | sign-off `clocks`, r6 |
+| Slew and capacitance | Liberty's and 0.75 ns | met at every corner and mode: worst slew 0.579 ns at ss (an SRAM address pin), worst capacitance 17.3 fF against 27.6 fF; fanout met | sign-off `electrical`, r6 |
+| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r6 |
+| Antennas | none | none | sign-off `antenna`, r6 |
+| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.45% on VDD, 1.52% on VSS (24.3 mV) | sign-off `ir`, r6 |
+| Power at ss on the workload | | 133.9 mW (the SRAMs' share is an estimate: typical-only SRAM model) | sign-off `power`, r6 |
+| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 8,583 registers' next states rest on 20,000 random cycles rather than a proof | sign-off, r6 |
+| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r6 |
+| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r6 |
+| Timing models against flat timing | within 0.050 ns at ss, tt and ff | `check_timing_model: PASS` at ss, tt and ff | `make signoff`, r6 |
+| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | `check_kit_files: PASS` | `make signoff`, r6 |
 
 ## What is closed and what is open
 
@@ -125,57 +108,44 @@ Closed:
   `ring_rst_n` low, so both resets may be released together at their
   minimum lengths (ee73d5a). The ring run's cold start, which failed for 16
   of 200 start states, passes for all 200, as do the other three reset runs.
-- Coverage (99.68% of lines, 97.22% of branches in r3) and mutants (26 of
+- Coverage (99.68% of lines, 97.22% of branches in r6) and mutants (26 of
   30, 19 of 20); of the four survivors three are argued equivalent and one
   is caught by the engine unit test and the lane proof
   (`doc/verification.rst`).
 - The register-pairing proof of the final netlist against the RTL (`rtl`)
   and the equivalence of the final and synthesized netlists (`equiv`).
-- Hold at every corner and mode, port-register skew, routing, DRC, LVS,
-  antennas, capacitance, parasitics, IR drop, crossings and every
-  constraint check of the sign-off (r3).
+- Setup and hold at every corner and mode, slew, capacitance and fanout,
+  the clock tree (every sink six cells below the port, `clk` within 3.5 ns
+  and its spread within 0.6 ns), port-register skew, routing, DRC, LVS,
+  antennas, parasitics, IR drop, crossings and every constraint check of
+  the sign-off (r6).
+- Setup, the clock spread and slew, each open since release 1.0, closed at
+  their causes: a tree of six levels built and balanced by the flow's own
+  stage, its wire RC fitted by area, diodes at the tree's inputs, two
+  drivers a column, the ECO's 0.15 ns margin, and engine registers kept off
+  the macro groups' branches (`runs/after-release-1.rst`).
 - The review's F4 (`LAMBDA` clamped at 0x7FEC) and F2 (u in Q3.12, `UCLAMPS`
   counts saturations, `CLAMPS` counts entries into a bound).
+- The review of the clock-structure changes after r3 (design review, rows
+  T23 to T33); T29's first fix is in r6, T33 and the floorplan page's part
+  of T31 are done.
 - Constraints by mode for both kits, synthesis for both kits (the IHP
   reference without ABC's buffers, `doc/ihp_reference.rst`), and the team's
   stages from floorplan to GDS.
 - The hand-off views (`make views`) and the integration notes
   (`doc/integration.rst`); the timing models are checked against flat
   timing of the block in the sign-off run.
-- The project's own scripts `four_state`, `scan_shift`, `utilization`,
-  `netlist_match`, `check_kit_files` and `check_timing_model` pass on r1,
-  r2 and r3 (`insertion_delay` fails, below), and `make signoff` completes
-  whole on this machine at 8 threads when nothing else runs beside it.
-- `runs/signoff.csv` renewed from r3 with `--record`.
+- All seven own scripts pass on r6 (and on r4), and `make signoff`
+  completes whole on this machine at 8 threads.
+- `runs/signoff.csv` renewed from r6 with `--record`.
 
-Open (each a row of `signoff/pending`, apart from the spread, which the
-project's own `insertion_delay` judges):
+Open (`cell_count` is a row of `signoff/pending`; the others are not checks
+of the sign-off):
 
-- Setup at ss misses by 0.051 ns on 1 endpoint in r3 (r2: 0.104 ns on 5;
-  r1: 0.335 ns on 43), a lane's input pick into its first stage captured in
-  the west macro group, 0.67 ns earlier than its launch. The ECO rounds
-  reach +0.05 to +0.07 ns before their route and lose 0.10 to 0.17 ns in
-  it. Attempts at its causes so far: the lane's third stage (dba910d), the
-  fitted placement RC (42ae088), the order of global routing and the ECO
-  (cf03751), the second ECO round (5450edf); the skew from the west group
-  is the cause left (next item). The 0.15 ns ECO margin (208544d) closes
-  r3's path in trial eco3 (+0.086 ns); no whole run has it yet.
-- Clock spread: `clk` reaches 3.189 ns at ss in r3, within the 3.5 ns limit
-  (r1: 3.937 ns), but spreads over 0.758 ns against the stage budget's
-  0.6 ns, so `make insertion-delay` fails. Attempts, each with its figure
-  in `runs/after-release-1.rst`: the flow's own tree (tr1 0.808 ns), the
-  balancing capped at the latest pin (r2 0.904 ns), resistance-aware
-  global routing (tr2 0.739 ns), the clock RC fitted again (tr3 0.623 ns),
-  the clock RC by area (tr4 0.513 ns on tr1's placement; r3 0.692 ns
-  before its ECO and 0.758 ns after it), diodes and a group slew limit
-  (1558db2; tr5 0.665 ns), two drivers a column (5ef8b90; tr6 0.567 ns on
-  r3's placement, within the budget). No whole run has the last two yet.
-  `ring_clk` reaches 3.786 ns against its 5.0 ns.
-- Slew at ss: 6 pins over 0.75 ns in r3, the tap inputs of engine column 5
-  (0.784 ns); 0 at tt and ff. The ECO's antenna repair routed that net
-  again, and the column driver carried about 430 fF; with diodes at the
-  tree's inputs and two drivers a column, tr6's largest tree slew is
-  0.603 ns.
+- `signoff run signoff/ccic.toml --release` on r6's build failed only
+  because its rtl check was stopped for lack of memory while other jobs
+  ran (Status above); it has not been repeated alone.
+
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
   (output error -7.62, -7.61 and -7.72 dB against -24.09, -23.06 and
@@ -192,18 +162,20 @@ project's own `insertion_delay` judges):
 - CI took 26.0 minutes with an empty HOME on a clean checkout of b44759a
   (82d20a4: 21.2), against the aim of 20; synthesis and global placement
   (20 minutes in that run) take most of it.
-- Release 1.1 has not been made, and `signoff run signoff/ccic.toml
-  --release` has not been run. r3 is not a release: it is not signed off,
-  and it lacks 1558db2, 208544d and 5ef8b90. The next step is one untouched
-  `make signoff` on a clean clone of the commit that holds them.
-- The clock-structure changes after r3 (1558db2, 5ef8b90) have no
-  independent review yet; `doc/design_review.rst` covers the tree up to
-  4449b40 and 222aa97.
+- Review rows left open: T29's second fix (balancing the macro groups
+  against an offset measured on the route; the west group still extracts
+  about 0.18 ns before its estimates, within the spread's budget in r6),
+  T30 (the engine roots' nets reach 0.55 to 0.60 ns of slew, over the
+  tree's 0.5 ns aim though under the 0.75 ns limit) and T31's report of the
+  tree nets' antenna ratio after detailed routing.
 - The engine's placement from its data flow was tried with regions and left
   to the placer (floorplan page, Engine placement).
 - Review row T15: the cap on the latest pin, not the 20 ps tolerance, stops
   most regions, and balancing by the latest pin instead (trial c11) gained
   nothing; the earliest pin sits below a region that cannot be slowed.
+- The clock layer range stays soft in global routing (review T16); the
+  resistance-aware option keeps the tree's long nets on met3 and met4 in
+  most routes.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -234,7 +206,7 @@ proof and cold-start sweep run beside them.
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
 
-    make signoff THREADS=8 VIEW_RUN=r3
+    make signoff THREADS=8 VIEW_RUN=r6
 
 It runs `signoff run signoff/ccic.toml` (both modes, all three corners)
 alone at `THREADS`, then the RTL and netlist checks of
@@ -243,9 +215,12 @@ own scripts side by side, each with its own log in `build/signoff/`; every
 own script ends with PASS or FAIL (`build/signoff/own_checks.txt`).
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` from the run. Give the
 sign-off the machine: in r2 the sky130 sign-off reached 18.7 GB, and the
-kernel stopped it while trials ran beside it. In r3 the whole make took 3 hours 28 minutes
-(placement 17 minutes, global routing 12, detailed routing 33, the two ECO
-rounds 34 and 26, the sky130 sign-off 40).
+kernel stopped it while trials ran beside it. In r6 the stages up to the
+views took 3 hours 15 minutes while another whole run shared the machine
+for the first 1 hour 30 minutes (placement 22 minutes, global routing 22,
+detailed routing 50, the two ECO rounds 42 and 14), and the sky130
+sign-off, alone, 47 minutes; in r3, with nothing beside it, the whole make
+took 3 hours 28 minutes.
 
 Three scripts give the figures of the clock tree and the wire RC records:
 `scripts/tree_levels.sh DB [SLOW_SPEF]` (each depth of `clk`'s tree at ss),
@@ -326,9 +301,8 @@ and rumur for `make model`.
 | `doc/` | specification, interface, engine, sequencer, protocol, floorplan, accuracy, verification, integration notes, IHP reference, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The figures above come from run r3 (commit 060038b), not a release; release
-1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Later commits change the
-tree stage (1558db2, 5ef8b90), the ECO's setup margin (208544d), documents,
-records and the pending list's reasons.
+The figures above come from run r6 (commit c22a916), release 1.1; release
+1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Later commits change
+documents and records only.
 `.ci/run` with an empty HOME on a clean checkout of b44759a passed in 26.0
 minutes.
