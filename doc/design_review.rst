@@ -971,7 +971,8 @@ run of 5ef8b90 or later existed, so their sign-off coverage reads open. Run
 r6 (c22a916, with a7e2b51) has since given SIGNOFF PASS, with setup and
 hold met at every corner in both modes (+0.129 ns at ss, +0.061 ns at ff),
 no slew over its limit, no antenna net, and 147 ps of clock-pin slew at tt,
-so the sign-off checks named in the last column passed on a full run. The sessions read the kit's
+so the sign-off checks named in the last column passed on a full run, and
+``signoff run --release`` on r6's build passed as well. The sessions read the kit's
 Liberty views directly rather than the sign-off's copies, and on r3's final
 database they read -0.050 ns at ss and +0.047 ns at ff where the sign-off
 gave -0.051 and +0.050 ns. Trial eco3's figures in T32 come from its own log

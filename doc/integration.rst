@@ -262,6 +262,11 @@ li1 and a top that routes on li1 must not cross it. The met5 cover that the
 writer adds is taken out, since it would hide the strap pins from your
 router.
 
+The GDS holds the standard-cell fill and decap cells but no metal fill. The
+sign-off's DRC of r6 passes with the note that layer density was not
+checked, so the block's density has not been judged: run the kit's density
+rules and metal fill over the block's area at the chip level.
+
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1071,14 +1071,44 @@ wire buffers; the worst hold at ff (+0.061 ns, both modes) is between two
 register-file words. Both paths are in ``runs/release-1.1-paths.txt``.
 The clock-pin slew at tt is 147 ps (r4: 140 ps) against 150 ps.
 
-``signoff run signoff/ccic.toml --release`` was started on r6's build at
-08:07, while the make's own scripts and the IHP run were still going. It
+``signoff run signoff/ccic.toml --release`` was first started on r6's build
+at 08:07, while the make's own scripts and the IHP run were still going. It
 ended in ``SIGNOFF FAIL ccic: 29 passed; failed: rtl``: the kernel log shows
 the rtl check's Yosys killed for lack of memory (12.8 GB resident), and the
 check reports it as an error (``read_slang: yosys exited with -9``). Every
-other bar passed, ``record`` (16 of 16) included. The rtl check passed in
-the make's own sign-off of the same build. A release run alone, with
-nothing beside it, was not repeated in this session.
+other bar passed, ``record`` (16 of 16) included.
+
+The release run was then repeated on the same build (r6's clean clone of
+c22a916, nothing rebuilt), alone on the machine, on 2026-12-27 from 09:25
+to 10:16 (``signoff run signoff/ccic.toml --release -j 8 --out
+build/signoff/release2``, 51 minutes, about 21 GB in use at its peak). It
+passes every bar:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 222 s
+   PASS  equiv        6 of 6 items passed, 359 s
+   PASS  electrical   19 of 19 items passed, 492 s
+   PASS  slack        42 of 42 items passed, 494 s
+   PASS  corners      12 of 12 items passed, 498 s
+   PASS  clocks       16 of 16 items passed, 778 s
+   PASS  mutants      2 of 2 items passed, 1336 s
+   PASS  rtl          7 of 7 items passed, 1478 s
+   PASS  lvs          10 of 10 items passed, 1654 s
+   PASS  drc          3 of 3 items passed, 3037 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=133.91 period_ns=12.304 setup_slack_ns=0.12889
+            hold_slack_ns=0.061469 timed_endpoints=38636 ...
+   SIGNOFF PASS ccic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the make's sign-off of the same build, and its mutants
+check lists the same survivors as the make's (four over all modules, one in
+control logic): the direct state word's offset, the combiner's weight
+sign, the saturation index of lanes 2 and 3, and register 8's write kind,
+each argued equivalent or caught by the engine unit test and the lane proof
+in ``doc/verification.rst`` (Coverage and mutants).
 
 Not done
 --------

@@ -620,3 +620,14 @@ standard-cell area as placed.
      - DRC and LVS clean; antenna 0 nets; 0 slew pins
      - 51.96% util.
      - :doc:`after-release-1`
+   * - r6-release
+     - c22a916 (r6's build)
+     - ``signoff run signoff/ccic.toml --release`` on r6's build, alone (8 threads); SIGNOFF PASS ccic (30 passed, ``record`` 16 of 16); an earlier attempt beside other jobs lost its rtl check to the kernel's memory limit
+     - 80,272 synthesized
+     - +0.129
+     - 0.00
+     - +0.061
+     - 0
+     - DRC and LVS clean (density not checked)
+     - 51.96% util.
+     - :doc:`after-release-1`

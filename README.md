@@ -30,14 +30,15 @@ since it has no layout and only the checks of its RTL and synthesized
 netlist apply), and all seven own scripts pass, so `make signoff` exits
 with 0.
 
-The release bars are not yet shown in one run. `signoff run
-signoff/ccic.toml --release` on r6's build, started while the make's own
-scripts and the IHP run were still going, ended in `SIGNOFF FAIL ccic: 29
-passed; failed: rtl`: the kernel stopped the rtl check's Yosys for lack of
-memory (exit -9, about 12.8 GB resident), so that check could not run.
-Every other release bar passed, `record` included, and the same rtl check
-passed in the make's own sign-off of the same build (7 of 7 items). The
-release run has to be repeated with nothing beside it.
+The release bars pass on the same build: `signoff run signoff/ccic.toml
+--release -j 8` on r6's build folder, alone on the machine (51 minutes),
+ends in `SIGNOFF PASS ccic: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, `record` included (16 of 16), with r6's figures. A first
+release run, started while the make's own scripts and the IHP run were
+still going, had failed only its rtl check, whose Yosys the kernel stopped
+for lack of memory (`runs/after-release-1.rst`, Run r6). The sign-off's
+DRC notes that layer density was not checked; the block draws no metal
+fill, which is left to the chip.
 
 Every figure in the targets table below comes from r6 unless its row names
 another run; `runs/signoff.csv` is r6's. Release 1.0 was run r1 (sign-off
@@ -138,13 +139,11 @@ Closed:
 - All seven own scripts pass on r6 (and on r4), and `make signoff`
   completes whole on this machine at 8 threads.
 - `runs/signoff.csv` renewed from r6 with `--record`.
+- `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
+  (30 passed).
 
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
-
-- `signoff run signoff/ccic.toml --release` on r6's build failed only
-  because its rtl check was stopped for lack of memory while other jobs
-  ran (Status above); it has not been repeated alone.
 
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
@@ -168,6 +167,8 @@ of the sign-off):
   T30 (the engine roots' nets reach 0.55 to 0.60 ns of slew, over the
   tree's 0.5 ns aim though under the 0.75 ns limit) and T31's report of the
   tree nets' antenna ratio after detailed routing.
+- Layer density: the sign-off's DRC did not check it, and the block
+  draws no metal fill; the integration notes leave both to the chip.
 - The engine's placement from its data flow was tried with regions and left
   to the placer (floorplan page, Engine placement).
 - Review row T15: the cap on the latest pin, not the 20 ps tolerance, stops
