@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof unit-test cold-start-sweep model-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof unit-test cold-start-sweep model-test tree-antenna tree-antenna-test clean
 
 all: ci
 
@@ -99,6 +99,15 @@ cell-breakdown:
 insertion-delay: $(FLOW_BUILD)/final.odb $(VIEW_SPEFS)
 	bash scripts/insertion_delay.sh $(FLOW_BUILD)/final.odb $(VIEW_SPEFS)
 
+# Antenna ratios of the clock tree's nets after routing, against the ECO's
+# repair margin (design review T31); not part of make signoff
+tree-antenna: $(FLOW_BUILD)/final.odb
+	sh scripts/tree_antenna.sh $(FLOW_BUILD)/final.odb
+
+# The reader of that report on written cases, each of which must pass or fail
+tree-antenna-test:
+	sh tests/tree_antenna/run.sh
+
 # Whole sign-off: every stage to GDS, the sign-off command on both builds and
 # the project's own scripts. Every part runs even when another misses; the
 # target fails if any did. SIGNOFF_RECORD=--record renews runs/signoff.csv
@@ -149,7 +158,7 @@ early-ihp: build/ccic_ihp/synth.v
 
 # Checks of every landing. The placement chain takes most of the run, so it
 # comes first and make -j starts it before the rest.
-ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof unit-test check-cases model-test check-kit-files
+ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof unit-test check-cases model-test check-kit-files tree-antenna-test
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -939,9 +939,16 @@ sets up its own sessions. Rows whose case holds say so in the severity column.
      - low
      - State in the floorplan page that region nets have no diode, and
        report the tree nets' worst antenna ratio after detailed routing.
-       The floorplan page now says so; the ratio is not yet reported by a
-       stage.
-     - Sign-off ``antenna`` on a full run, open
+       The floorplan page now says so. The ratio is reported by ``make
+       tree-antenna`` (``scripts/tree_antenna.sh``, run by hand on a routed
+       database, not a stage and not part of ``make signoff``), which holds
+       the tree's nets below the ECO's 0.9. On r6's final database the worst
+       is again ``clk_region_engine_1n_0``'s net at 0.874 (met3, 349.5
+       against 400); 10 of the 306 region nets are above half, and the
+       spine, group, column, tap and leaf nets stay below 0.4.
+     - Sign-off ``antenna`` on a full run (passed on r6, below); ``make
+       tree-antenna`` on r6's final database passes (0.874 of a limit at
+       worst)
    * - T32
      - ECO margin against hold. In trial eco3 (r3's second round with
        0.15 ns) the hold at ff stayed at +0.031 ns through the three sizing

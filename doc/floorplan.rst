@@ -463,7 +463,13 @@ again without the resistance-aware option, and its tap inputs went from
 was above 0.874 of an antenna limit after detailed routing
 (``clk_region_engine_1n_0``, met3), so the ECO's repair, which acts above
 0.9, had none to route again; this holds by that margin, not by
-construction.
+construction. ``make tree-antenna`` (``scripts/tree_antenna.sh ROUTED_DB
+[MARGIN]``) reports each level's worst ratio on a routed database and fails
+when a tree net reaches the margin (0.9 by default), when a clock net has
+no wires, or when a report cannot be read. On r6's final database it gives
+0.874 for the same net, 10 of the 306 region nets above half, and at most
+0.384 on the spine and group nets, 0.255 on the columns, 0.104 on the taps
+and 0.393 on the leaves.
 
 The balancing also estimates the tree's own nets with a clock wire RC for
 their area: 0.216 ohm/um and 0.168 fF/um in the macro groups, 0.758 ohm/um

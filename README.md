@@ -128,8 +128,8 @@ Closed:
 - The review's F4 (`LAMBDA` clamped at 0x7FEC) and F2 (u in Q3.12, `UCLAMPS`
   counts saturations, `CLAMPS` counts entries into a bound).
 - The review of the clock-structure changes after r3 (design review, rows
-  T23 to T33); T29's first fix is in r6, T33 and the floorplan page's part
-  of T31 are done.
+  T23 to T33); T29's first fix is in r6, T31 (with `make tree-antenna`)
+  and T33 are done.
 - Constraints by mode for both kits, synthesis for both kits (the IHP
   reference without ABC's buffers, `doc/ihp_reference.rst`), and the team's
   stages from floorplan to GDS.
@@ -163,10 +163,13 @@ of the sign-off):
   (20 minutes in that run) take most of it.
 - Review rows left open: T29's second fix (balancing the macro groups
   against an offset measured on the route; the west group still extracts
-  about 0.18 ns before its estimates, within the spread's budget in r6),
-  T30 (the engine roots' nets reach 0.55 to 0.60 ns of slew, over the
-  tree's 0.5 ns aim though under the 0.75 ns limit) and T31's report of the
-  tree nets' antenna ratio after detailed routing.
+  about 0.18 ns before its estimates, within the spread's budget in r6)
+  and T30 (the engine roots' nets reach 0.55 to 0.60 ns of slew, over the
+  tree's 0.5 ns aim though under the 0.75 ns limit; `make insertion-delay`
+  logs the worst tree pin, 0.550 ns at `clk_column_0n/A` in r6). T31's
+  report is `make tree-antenna`, run on r6's final database: the tree's
+  worst net is at 0.874 of an antenna limit, under the ECO's repair margin
+  of 0.9; it is not part of `make signoff`.
 - Layer density: the sign-off's DRC did not check it, and the block
   draws no metal fill; the integration notes leave both to the chip.
 - The engine's placement from its data flow was tried with regions and left
@@ -198,7 +201,9 @@ takes `ccic` through synthesis, floorplan, power grid and global placement
 with the CI checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the
 placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed design
-to the floorplan and scan targets (`scripts/check_floorplan.tcl`). A run of
+to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and
+runs the reader of the tree's antenna report on written cases that must
+pass or fail (`make tree-antenna-test`). A run of
 `.ci/run` with an empty HOME on a clean checkout of b44759a passed in 26.0
 minutes (82d20a4 took 21.2), against the aim of 20; synthesis and
 global placement take most of it, and the bench, mutants, unit tests, lane
@@ -223,7 +228,10 @@ detailed routing 50, the two ECO rounds 42 and 14), and the sky130
 sign-off, alone, 47 minutes; in r3, with nothing beside it, the whole make
 took 3 hours 28 minutes.
 
-Three scripts give the figures of the clock tree and the wire RC records:
+Four scripts give the figures of the clock tree and the wire RC records:
+`scripts/tree_antenna.sh ROUTED_DB [MARGIN]` (`make tree-antenna`: every
+clock net's worst antenna ratio, by level, with the tree's nets held below
+the ECO's repair margin of 0.9),
 `scripts/tree_levels.sh DB [SLOW_SPEF]` (each depth of `clk`'s tree at ss),
 `scripts/tree_cells.sh ROUTED_DB SLOW_SPEF` (each branch's arrival on the
 flow's and the balancing's estimates against extraction) and
