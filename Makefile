@@ -157,7 +157,10 @@ early-ihp: build/ccic_ihp/synth.v
 	signoff run signoff/ccic_ihp.toml --early build/ccic_ihp/synth.v --out build/signoff/ccic_ihp.early
 
 # Checks of every landing. The placement chain takes most of the run, so it
-# comes first and make -j starts it before the rest.
+# comes first and make -j starts it before the rest. It places without the
+# timing-driven mode (flow/place.tcl), and the setting reaches every
+# prerequisite of ci, so a later make signoff places again.
+ci: PLACE_TIMING_DRIVEN = 0
 ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof unit-test check-cases model-test check-kit-files tree-antenna-test
 
 # The floorplan check builds nothing, so it waits here for the placement

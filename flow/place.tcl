@@ -16,8 +16,15 @@ scan_replace
 # Tie cells beside some cells break npc.2, so give them room
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Global placement
-global_placement -density [setting PLACE_DENSITY 0.60] -timing_driven \
+# Global placement, timing-driven. The landing checks place without the
+# timing-driven mode (PLACE_TIMING_DRIVEN = 0, make ci), which takes 90 s
+# instead of 22 minutes: they judge constraints, macros, supplies, scan
+# chains and taps, which the mode does not decide. Every other run keeps it.
+set timing_driven [setting PLACE_TIMING_DRIVEN 1]
+if {$timing_driven ni {0 1}} {
+  error "place: PLACE_TIMING_DRIVEN must be 0 or 1, not $timing_driven"
+}
+global_placement -density [setting PLACE_DENSITY 0.60] {*}[expr {$timing_driven ? {-timing_driven} : {}}] \
   -pad_left [setting CELL_PAD 1] -pad_right [setting CELL_PAD 1]
 
 # The SRAMs' capture registers and write registers stand beside the macro pins
