@@ -631,3 +631,25 @@ standard-cell area as placed.
      - DRC and LVS clean (density not checked)
      - 51.96% util.
      - :doc:`after-release-1`
+   * - place-t
+     - c22a916 and b1de8e4 (r6's floorplan)
+     - placement stage alone at 8 threads: 1,331 s (1,317 s timing-driven global placement), MD5 equal to r6's; without the timing-driven mode 90 s; b1de8e4's stage at its default 1,292 s, MD5 equal to r6's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`after-release-1`
+   * - ci-s10
+     - b1de8e4
+     - ``.ci/run`` with an empty HOME on a clean clone: passed in 682 s (CI placement without the timing-driven mode, 84 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`after-release-1`

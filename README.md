@@ -141,6 +141,9 @@ Closed:
 - `runs/signoff.csv` renewed from r6 with `--record`.
 - `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
   (30 passed).
+- CI time: `.ci/run` with an empty HOME on a clean checkout of b1de8e4
+  passed in 11.4 minutes (b44759a: 26.0), within the aim of 20, since the
+  landing checks place without the timing-driven mode (below).
 
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
@@ -158,9 +161,6 @@ of the sign-off):
   0.5 dB allowed (`doc/accuracy.rst`, review rows F1 to F4).
 - The cell count is 2.2 times the mission's estimate of 37,000; the plan is
   corrected to the freeze's count (`doc/specification.rst`, RTL freeze).
-- CI took 26.0 minutes with an empty HOME on a clean checkout of b44759a
-  (82d20a4: 21.2), against the aim of 20; synthesis and global placement
-  (20 minutes in that run) take most of it.
 - Review rows left open: T29's second fix (balancing the macro groups
   against an offset measured on the route; the west group still extracts
   about 0.18 ns before its estimates, within the spread's budget in r6)
@@ -200,14 +200,21 @@ reset runs over 200 random start states each (`make cold-start-sweep`),
 takes `ccic` through synthesis, floorplan, power grid and global placement
 with the CI checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the
-placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed design
+placed `ccic` and on the synthesized `ccic_ihp`, holds the placed design
 to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and
 runs the reader of the tree's antenna report on written cases that must
-pass or fail (`make tree-antenna-test`). A run of
-`.ci/run` with an empty HOME on a clean checkout of b44759a passed in 26.0
-minutes (82d20a4 took 21.2), against the aim of 20; synthesis and
-global placement take most of it, and the bench, mutants, unit tests, lane
-proof and cold-start sweep run beside them.
+pass or fail (`make tree-antenna-test`).
+
+CI places without the timing-driven mode (`make ci` sets
+`PLACE_TIMING_DRIVEN=0`; every other run keeps the default of 1). On r6's
+floorplan at 8 threads the placement stage takes 1,331 s with the mode,
+1,317 of them in global placement, and 90 s without it. The CI checks
+judge constraints, macros, supplies, scan chains and taps, and pass on
+both placements; the timing-driven placement itself is exercised only by
+`make signoff`. A run of `.ci/run` with an empty HOME on a clean checkout
+of b1de8e4 passed in 11.4 minutes (b44759a, with the timing-driven
+placement: 26.0), against the aim of 20; the mutants of the bench and the
+cold-start sweep now take most of it.
 
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
@@ -312,6 +319,10 @@ and rumur for `make model`.
 
 The figures above come from run r6 (commit c22a916), release 1.1; release
 1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Later commits change
-documents and records only.
-`.ci/run` with an empty HOME on a clean checkout of b44759a passed in 26.0
+documents, records and report scripts, apart from b1de8e4, which adds the
+CI's placement switch to the placement stage. With the switch at its
+default, that stage placed r6's floorplan into a database equal byte for
+byte to r6's (same MD5, 8 threads), so a `make signoff` of a later commit
+places again and gets r6's placement; the later stages were not rerun.
+`.ci/run` with an empty HOME on a clean checkout of b1de8e4 passed in 11.4
 minutes.
