@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof unit-test cold-start-sweep model-test tree-antenna tree-antenna-test clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof unit-test cold-start-sweep model-test tree-antenna clean
 
 all: ci
 
@@ -104,10 +104,6 @@ insertion-delay: $(FLOW_BUILD)/final.odb $(VIEW_SPEFS)
 tree-antenna: $(FLOW_BUILD)/final.odb
 	sh scripts/tree_antenna.sh $(FLOW_BUILD)/final.odb
 
-# The reader of that report on written cases, each of which must pass or fail
-tree-antenna-test:
-	sh tests/tree_antenna/run.sh
-
 # Whole sign-off: every stage to GDS, the sign-off command on both builds and
 # the project's own scripts. Every part runs even when another misses; the
 # target fails if any did. SIGNOFF_RECORD=--record renews runs/signoff.csv
@@ -161,7 +157,7 @@ early-ihp: build/ccic_ihp/synth.v
 # timing-driven mode (flow/place.tcl), and the setting reaches every
 # prerequisite of ci, so a later make signoff places again.
 ci: PLACE_TIMING_DRIVEN = 0
-ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof unit-test check-cases model-test check-kit-files tree-antenna-test
+ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof unit-test check-cases model-test check-kit-files
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

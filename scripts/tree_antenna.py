@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Worst antenna ratio against its limit on every clock net of a routed
-database, from one check_antennas -verbose report a net (scripts/tree_antenna.tcl).
-
-Usage: tree_antenna.py FOLDER [MARGIN]
-
-The tree's own nets (the flow's clk_*_out nets: spine, columns, taps,
-regions, leaves, macro groups) are held below MARGIN of every limit
-(default 0.9, the fraction above which the ECO's antenna repair, at a
-ratio margin of 10%, would add a diode and route the net again). Other
-clock nets (gate copies' outputs, the ring clock's and the crossings' trees)
-are reported and not judged. Exit 1 on a net over the margin, on a report
-that cannot be read, or on an empty list.
-"""
+"""Antenna ratios of the clock tree after routing"""
 import os
 import re
 import sys
@@ -74,6 +62,9 @@ def worst_of(path):
 
 
 def main():
+    # The tree's own nets (clk_*) must stay below the margin, by default the
+    # 0.9 of a limit above which the ECO's antenna repair adds a diode and
+    # routes the net again. Other clock nets are reported and not judged.
     if len(sys.argv) not in (2, 3):
         fail("usage: tree_antenna.py FOLDER [MARGIN]")
     folder = sys.argv[1]

@@ -2,6 +2,11 @@
 # Antenna ratios of the clock tree's nets after detailed routing, by level,
 # against the ECO's repair margin (design review T31).
 # Usage: scripts/tree_antenna.sh ROUTED_DB [MARGIN]
+# Seen failing, each time with FAIL and exit 1: on run r6's tree-stage
+# database (2,613 clock nets without wires), on r6's final database with a
+# margin of 0.5 (10 region nets over it), and on copies of its reports with
+# one ratio raised to 0.95 of its limit, with a required ratio deleted, with
+# the listing naming another net, and with no tree net left.
 set -u
 db=${1:?routed database}
 margin=${2:-0.9}

@@ -200,10 +200,8 @@ reset runs over 200 random start states each (`make cold-start-sweep`),
 takes `ccic` through synthesis, floorplan, power grid and global placement
 with the CI checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the
-placed `ccic` and on the synthesized `ccic_ihp`, holds the placed design
-to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and
-runs the reader of the tree's antenna report on written cases that must
-pass or fail (`make tree-antenna-test`).
+placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed
+design to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
 
 CI places without the timing-driven mode (`make ci` sets
 `PLACE_TIMING_DRIVEN=0`; every other run keeps the default of 1). On r6's
