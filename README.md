@@ -110,9 +110,9 @@ Closed:
   minimum lengths (ee73d5a). The ring run's cold start, which failed for 16
   of 200 start states, passes for all 200, as do the other three reset runs.
 - Coverage (99.68% of lines, 97.22% of branches in r6) and mutants (26 of
-  30, 19 of 20); of the four survivors three are argued equivalent and one
-  is caught by the engine unit test and the lane proof
-  (`doc/verification.rst`).
+  30, 19 of 20); of the five survivors (four over all modules, one in
+  control logic) four are argued equivalent and one is caught by the engine
+  unit test and the lane proof (`doc/verification.rst`).
 - The register-pairing proof of the final netlist against the RTL (`rtl`)
   and the equivalence of the final and synthesized netlists (`equiv`).
 - Setup and hold at every corner and mode, slew, capacitance and fanout,
