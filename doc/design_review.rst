@@ -922,6 +922,11 @@ sets up its own sessions. Rows whose case holds say so in the severity column.
      - low
      - Log the engine roots' slew after the tree and hold them to
        ``CTS_INNER_SLEW`` as in T14, or give each root fewer column drivers.
+       ``make insertion-delay`` logs the worst tree pin (0.550 ns at
+       ``clk_column_0n/A`` in r6). Trial tr8 with four roots brought the
+       columns' inputs to 0.474 ns extracted but raised the group
+       repeaters' inputs to 0.595 ns (run record After release 1.0, After
+       release 1.1); the flow keeps two roots.
      - ``make insertion-delay`` (0.75 ns), sign-off ``clocks`` at tt, open
    * - T31
      - Antennas. Only the inputs of tree cells above the leaves get a diode,

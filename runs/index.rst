@@ -653,3 +653,14 @@ standard-cell area as placed.
      -
      -
      - :doc:`after-release-1`
+   * - tr8
+     - 8fe974c flow, ``ENGINE_ROOTS=4`` (r6's repaired placement)
+     - trial: tree stage, global and detailed routing, extracted (6 threads); columns' input slew 0.474 ns (r6 0.550), group repeaters' 0.595 ns (r6 0.528), clk spread 0.476 ns, latest 2.880 ns
+     -
+     - +0.026 extracted, before any ECO
+     - 0.00
+     - +0.077
+     - 0
+     - 0 markers
+     -
+     - :doc:`after-release-1`

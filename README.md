@@ -166,7 +166,9 @@ of the sign-off):
   about 0.18 ns before its estimates, within the spread's budget in r6)
   and T30 (the engine roots' nets reach 0.55 to 0.60 ns of slew, over the
   tree's 0.5 ns aim though under the 0.75 ns limit; `make insertion-delay`
-  logs the worst tree pin, 0.550 ns at `clk_column_0n/A` in r6). T31's
+  logs the worst tree pin, 0.550 ns at `clk_column_0n/A` in r6). Trial tr8
+  with four engine roots brought the columns' inputs to 0.474 ns but the
+  macro groups' repeaters to 0.595 ns, and was not taken into the flow. T31's
   report is `make tree-antenna`, run on r6's final database: the tree's
   worst net is at 0.874 of an antenna limit, under the ECO's repair margin
   of 0.9; it is not part of `make signoff`.
