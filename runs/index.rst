@@ -664,3 +664,14 @@ standard-cell area as placed.
      - 0 markers
      -
      - :doc:`after-release-1`
+   * - r7
+     - 449e1c3
+     - ``make signoff`` from a clean clone, stopped in the sky130 sign-off by the session's end: every database, netlist, Liberty model and the LEF equal to r6's byte for byte, SPEF, GDS, SDC and pin table apart from dates and the run's name
+     - 80,272 synthesized
+     -
+     -
+     -
+     - 0
+     -
+     - 51.96% util. (as r6)
+     - :doc:`after-release-1`

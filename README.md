@@ -320,9 +320,14 @@ and rumur for `make model`.
 The figures above come from run r6 (commit c22a916), release 1.1; release
 1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Later commits change
 documents, records and report scripts, apart from b1de8e4, which adds the
-CI's placement switch to the placement stage. With the switch at its
-default, that stage placed r6's floorplan into a database equal byte for
-byte to r6's (same MD5, 8 threads), so a `make signoff` of a later commit
-places again and gets r6's placement; the later stages were not rerun.
+CI's placement switch to the placement stage. Run r7, `make signoff
+THREADS=8` on a clean clone of 449e1c3 (whose flow files are those of
+every later commit), rebuilt every stage into files equal byte for byte to
+r6's: the synthesized netlist, every database from floorplan to
+`final.odb`, the final netlist, the Liberty models and the LEF; the SPEF
+differ only in their date line, the GDS only in its records' dates, and
+the SDC and pin table only in the run's name. The session ended during
+r7's sign-off, so r7 has no verdict of its own; the sign-off reads those
+files, and r6's verdict is that of their content.
 `.ci/run` with an empty HOME on a clean checkout of b1de8e4 passed in 11.4
 minutes.
