@@ -49,6 +49,8 @@ module ccic_engine
   logic [4:0]  row;
   logic [4:0]  next_row;
   logic [1:0]  phase_live;
+  logic [1:0]  context_next;
+  logic        issue_live;
   logic [1:0]  phase_issuing;
   logic [3:0]  phase_slot;
   logic        result_capture;
@@ -76,6 +78,7 @@ module ccic_engine
     .row(row),
     .next_row(next_row),
     .phase_live(phase_live),
+    .context_next(context_next),
     .phase_issuing(phase_issuing),
     .phase_slot(phase_slot),
     .result_capture(result_capture),
@@ -285,6 +288,16 @@ module ccic_engine
     source_bus[40 * SOURCE_INV_LAMBDA +: 40] = {8'hF2, 16'h0000, cfg_inv_lambda};
   end
 
+  assign issue_live = issue_valid && !issue_error;
+
+  // Clock-gate enable of a unit, registered a cycle ahead in two parts: the
+  // unit's phase has a live context, or the row issues into that phase. The
+  // second part waits for issue_live. entry holds the row's valid and phase bits.
+  function automatic logic [1:0] enable_parts(input logic [1:0] entry, input logic [1:0] context_live,
+                                              input logic [4:0] at_row);
+    enable_parts = {entry[1] && ((at_row == 5'(TABLE_SLOT)) == entry[0]), entry[1] && context_live[entry[0]]};
+  endfunction
+
   // Slot table, decoded one row ahead
 
   // One-hot source picks of an operand port, from its select code
@@ -345,6 +358,7 @@ module ccic_engine
     logic [79:0]         operand;
     logic [LANE_TAG-1:0] tag;
     logic [12:0]         control;
+    logic [1:0]          enable;
 
     // keep: without it synthesis moves control[12:9] into the slot table ROM's
     // read port and merges the lanes' rebuilt valid registers, which leaves the
@@ -356,7 +370,21 @@ module ccic_engine
       else
         control <= 13'(lane_entry(next_row, lane) >> (2 * PORT_SOURCES));
 
-    assign valid = control[12] && phase_live[control[11]];
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        enable <= enable_parts(2'(lane_entry('0, lane) >> (2 * PORT_SOURCES + 11)), 2'b00, '0);
+      else
+        enable <= enable_parts(2'(lane_entry(next_row, lane) >> (2 * PORT_SOURCES + 11)), context_next, next_row);
+
+    assign valid = enable[0] || (enable[1] && issue_live);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (rst_n)
+        assert (valid == (control[12] && phase_live[control[11]]))
+          else $error("lane %0d enable differs from its phase's context", lane);
+`endif
     assign conj = control[10];
     assign real_only = control[9];
     assign tag = {control[11], control[8:0]};
@@ -418,6 +446,7 @@ module ccic_engine
     logic [40*TERMS-1:0] terms;
     logic [BSUM_TAG-1:0] tag;
     logic [7:0]          control;
+    logic [1:0]          enable;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -425,7 +454,21 @@ module ccic_engine
       else
         control <= 8'(bsum_entry(next_row, unit) >> (BSUM_TERMS * PORT_SOURCES));
 
-    assign valid = control[7] && phase_live[control[6]];
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        enable <= enable_parts(2'(bsum_entry('0, unit) >> (BSUM_TERMS * PORT_SOURCES + 6)), 2'b00, '0);
+      else
+        enable <= enable_parts(2'(bsum_entry(next_row, unit) >> (BSUM_TERMS * PORT_SOURCES + 6)), context_next, next_row);
+
+    assign valid = enable[0] || (enable[1] && issue_live);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (rst_n)
+        assert (valid == (control[7] && phase_live[control[6]]))
+          else $error("block sum %0d enable differs from its phase's context", unit);
+`endif
     assign tag = control[6:0];
 
     // select the terms with AND-OR from one-hot picks
@@ -477,6 +520,7 @@ module ccic_engine
   logic [39:0]          recip_operand;
   logic [RECIP_TAG-1:0] recip_tag;
   logic [15:0]          recip_control;
+  logic [1:0]           recip_enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -484,7 +528,21 @@ module ccic_engine
     else
       recip_control <= 16'(recip_entry(next_row) >> PORT_SOURCES);
 
-  assign recip_valid = recip_control[15] && phase_live[recip_control[14]];
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      recip_enable <= enable_parts(2'(recip_entry('0) >> (PORT_SOURCES + 14)), 2'b00, '0);
+    else
+      recip_enable <= enable_parts(2'(recip_entry(next_row) >> (PORT_SOURCES + 14)), context_next, next_row);
+
+  assign recip_valid = recip_enable[0] || (recip_enable[1] && issue_live);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n)
+      assert (recip_valid == (recip_control[15] && phase_live[recip_control[14]]))
+        else $error("reciprocal enable differs from its phase's context");
+`endif
   assign recip_tag = recip_control[14:0];
 
   // select the operand with AND-OR from one-hot picks

@@ -19,6 +19,7 @@ module ccic_engine_ctrl
   output logic [4:0]  row,
   output logic [4:0]  next_row,
   output logic [1:0]  phase_live,
+  output logic [1:0]  context_next,
   output logic [1:0]  phase_issuing,
   output logic [3:0]  phase_slot,
   output logic        result_capture,
@@ -80,6 +81,18 @@ module ccic_engine_ctrl
     for (int phase = 0; phase < 2; phase++) begin
       phase_issuing[phase] = issue_valid && issue_phase == phase[0];
       phase_live[phase] = (active[phase] && !error[phase]) || (phase_issuing[phase] && !issue_error);
+    end
+  end
+
+  // Live contexts of the next cycle, from which the units' clock-gate enables are registered
+  always_comb begin
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase_issuing[phase])
+        context_next[phase] = !issue_error;
+      else if (row == 5'((TABLE_ROWS - 1 + phase * TABLE_SLOT) % TABLE_ROWS))
+        context_next[phase] = 1'b0;
+      else
+        context_next[phase] = active[phase] && !error[phase];
     end
   end
 
