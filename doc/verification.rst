@@ -78,6 +78,82 @@ same checks of ``signoff/ccic_ihp.toml`` on a copy of the project whose
 IHP build in the repository still lists the earlier twelve runs, which all
 pass.
 
+Earlier stimulus of limits_zero_x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to commit dba910d, ``limits_zero_x`` ran at ``LAMBDA`` 0x6000 with x = 0
+and the stimulus's own channel estimates in its first 10 symbols (seed 9,
+30 dB, carriers 0 to 47, 20 symbols). It was changed to catch a mutant (see
+Coverage and mutants). The earlier stimulus cannot come back as a case of
+its own without a change to the testbench. The testbench loads a case only
+under a name written in its source, and the ``limits`` run takes its nine
+cases from the fixed list in ``test_limits``. The plusargs choose a test
+and never a case, so a new folder in ``tests/cases`` would never be read.
+
+``tests/model/limit_conditions.py`` runs the reference model on the earlier
+stimulus and on every folder in ``tests/cases``, and fails unless the model
+gives each folder's ``out.hex`` and ``counts.hex``. For each condition it
+prints the number of updates that reach it and the first and last symbol,
+counted from 0 at each ``in_first``. Written out by the case writer, the
+earlier stimulus that it builds equals the case files from before commit
+dba910d byte for byte. You should run it again whenever a case or the model
+changes. The table shows its figures for the conditions that either stimulus
+reaches. E is the exponent field of a code before the clamps (specification
+page, Operations).
+
+.. list-table:: Conditions of limits_zero_x, updates and symbols
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Condition
+     - Earlier stimulus (0x6000)
+     - ``limits_zero_x`` (0x6100)
+     - Every other case
+   * - A diagonal enters the top code with E of 64 before rounding
+     - 16, symbol 5
+     - 0
+     - 0
+   * - A diagonal enters the top code as rounding carries E from 63 to 64
+     - 0
+     - 16, symbol 5
+     - 0
+   * - A diagonal stays at the top code (E of 64 before rounding)
+     - 842, symbols 5 to 10
+     - 809, symbols 5 to 10
+     - 0
+   * - Rounding carries a diagonal's E from 61 to 62
+     - 0
+     - 16, symbol 5
+     - 0
+   * - ``CLAMPS`` at the end of the case
+     - 16
+     - 16
+     - 0
+   * - The weight is clamped to its top code (E of 64 to 81)
+     - 390, symbols 2 to 10
+     - 237, symbols 5 to 10
+     - 0
+   * - The weight is at its top code while every diagonal of its group is
+       below the top code
+     - 171, symbols 2 to 10
+     - 26, symbols 5 to 10
+     - 0
+   * - Lambda of 0.75 in the core
+     - ``LAMBDA`` written as 0x6000
+     - no (0.758)
+     - ``limits_lambda_zero``, with ``LAMBDA`` written as 0
+
+The ``limits`` run plays ``limits_zero_x`` in full, and so does the
+``ring_reset`` run with a ring reset in mid-traffic. Both runs therefore
+reach every condition of its column. The one condition of the earlier
+stimulus that no bench run reaches any more is a diagonal entering the top
+code with E of 64 before rounding, which ``CLAMPS`` counts. The 809
+updates that keep a diagonal at the top code still take that clamp, but
+none of them is counted, because the code is already at its bound. No
+current case combines a lambda of 0.75 with a clamped diagonal or weight.
+These figures come from the model alone. The bench was not run for them,
+because neither the testbench nor the case files changed.
+
 Resets and first accesses
 -------------------------
 
