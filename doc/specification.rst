@@ -305,6 +305,19 @@ Changes after the freeze
        state registers. The stage took 11.39 ns from clock pin to D pin,
        against the 10.9 ns that the stage budget allows (9.7 ns of logic
        and wires and 1.2 ns for the flip-flops, floorplan page)
+   * - 77b43d1
+     - The clock-gate enable of each lane, block-sum unit and the
+       reciprocal unit comes from a pair of registers loaded a cycle ahead,
+       from the next row's entry and the contexts of the next cycle. The
+       part that waits for an issue is combined with ``issue_valid`` and
+       ``issue_error`` after the registers. The gating and the latency are
+       unchanged, and an assertion in the engine holds each enable equal to
+       the earlier one in every cycle after reset.
+     - Release 1.1's worst setup path (+0.129 ns at ss) ran from the slot
+       counter ``row`` through the phase logic, twelve gates, into a copy of
+       lane 3's first-stage gate, and fifteen repeaters carried the enable
+       to copies spread over the engine (design review, Review of release
+       1.1, H1)
 
 The netlist of bbec171 has 80,087 cells (76,317 logic, 8,057 flip-flops),
 622 more than at the freeze, and keeps the frozen outline (run close-1). The

@@ -62,10 +62,10 @@ if {$least < 10} {
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
-if {abs($core_height - 1093) > 10} {
-  miss [format "core height %.2f um, the plan gives about 1,093 um" $core_height]
+if {abs($core_width - 5674.10) > 0.01 || abs($core_height - 1093.44) > 0.01} {
+  miss [format "core %.2f x %.2f um, the outline of the freeze gives 5,674.10 x 1,093.44 um" $core_width $core_height]
 } else {
-  pass [format "core %.2f x %.2f um" $core_width $core_height]
+  pass [format "core %.2f x %.2f um, the outline of the freeze" $core_width $core_height]
 }
 
 # Utilisation: cells, taps and macros over the core
@@ -89,10 +89,12 @@ foreach inst [$block getInsts] {
 }
 set planned [expr {100 * ([dict get $record cell_area] + $tap_area + $macro_area) / $core_area}]
 set placed [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-if {abs($planned - 46.0) > 1.0} {
-  miss [format "utilisation of the synthesized netlist %.1f%%, the plan gives 46%%" $planned]
+# The outline was set at 46% from the frozen netlist and stays, so a smaller
+# netlist is reported below that figure; only a larger one misses
+if {$planned > 47.0} {
+  miss [format "utilisation of the synthesized netlist %.1f%%, above the 46%% that set the outline" $planned]
 } else {
-  pass [format "utilisation %.1f%% from the netlist, %.1f%% as placed" $planned $placed]
+  pass [format "utilisation %.1f%% from the netlist (46%% at the freeze), %.1f%% as placed" $planned $placed]
 }
 if {$placed > 60} {
   miss [format "placed utilisation %.1f%% leaves too little for the tree and repair" $placed]

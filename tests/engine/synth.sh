@@ -16,7 +16,7 @@ terms=${TERMS:-5}
 adder_steps=""
 if [ "${ADDER_MAP:-0}" = 1 ]; then
   adder_steps="extract_fa
-techmap -map $flow_home/platforms/sky130hd/cells_adders_hd.v
+techmap -map ${ADDER_MAP_FILE:-$flow_home/platforms/sky130hd/cells_adders_hd.v}
 techmap
 opt -fast -purge"
 fi
