@@ -6,6 +6,9 @@
 #     -> MISS port in_valid on edge W, the pin order file gives N
 #   make check-floorplan CORE_UTILIZATION=50
 #     -> MISS setting CORE_UTILIZATION is 50, the plan gives 46
+#   a floorplan of the speed-script netlist with CORE_WIDTH=5500
+#     -> MISS core 5499.76 x 1093.44 um, the outline of the freeze gives 5,674.10 x 1,093.44 um
+#     -> MISS utilisation of the synthesized netlist 47.6%, above the 46% that set the outline
 # Both ended with FAIL and a non-zero exit.
 
 source flow/setup.tcl
