@@ -991,3 +991,226 @@ gave -0.051 and +0.050 ns. Trial eco3's figures in T32 come from its own log
 and the run record, not from a new session. The diodes' effect in T25 was
 measured with the diodes disconnected on the same tree, not on a tree
 balanced without them.
+
+Review of the changes for release 1.2
+-------------------------------------
+
+Two changes for release 1.2 were reviewed. Commit 77b43d1 registers the
+clock-gate enables of the four lanes, the two block-sum units and the
+reciprocal unit a cycle ahead. The sky130 synthesis mapping is to change for
+cell count, from release 1.1's area script without adder cells to one of
+three trials: the area script with the kit's adder cells (m1), the speed
+script with them (m2) and the speed script without them (m3). The RTL of
+4d3372a, its comments, ``constraints/sky130/synth.mk`` and the
+specification's table of changes after the freeze were read. On that commit
+``make engine-test``, ``make lane-proof`` and ``make unit-test`` pass, and
+the sign-off's ``bench`` check passes 16 of 16. A proof of the enables was
+written for this review and is kept as ``tests/enable/run.sh``. No netlist
+of m1, m2 or m3 was synthesized, placed or signed off in this review, so
+every row on the mapping reads open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Registered enables against the phase logic. Each unit's enable pair
+       and its control word are loaded from the same ``next_row`` in the
+       same cycle and reset from row 0 alike. ``context_next`` gives a
+       phase's live context of the next cycle with the priority that
+       ``active`` and ``error`` follow (an issue first, then the end row, 27
+       for phase 0 and 13 for phase 1). The issue part compares
+       ``next_row`` with 14 as the control compares ``row`` a cycle later.
+       The enable therefore equals the earlier one in the first cycle after
+       reset, at an issue into an idle engine (row 0, ``next_row`` 1), at an
+       issue with ``issue_error`` and at each end row. An SBY proof
+       (``abc pdr``, unbounded) of the engine's seven enable assertions,
+       with every control input and the reset free after a first cycle in
+       reset and the slot control's issue rules removed, passes in 12 s.
+       Copies with ``issue_live`` ignoring ``issue_error``, the end-row
+       clear removed, the enables reset to zero and the issue part taken
+       from ``row`` fail at steps 2, 30, 2 and 16.
+     - holds
+     - None. The proof is kept as ``tests/enable/run.sh``.
+     - ``tests/enable/run.sh`` (passes), the engine's assertions in ``make
+       engine-test`` (passes) and in the bench (16 of 16)
+   * - U2
+     - Stimulus that the bench lacks. The proof holds for any order of
+       issues, errors, loads and resets, so no case missing from the bench
+       (an issue off the grid, a reset in an issue cycle, an error carrier
+       in either phase) can separate the two enables. The issue part in rows
+       other than 0 and 14 is read only by an issue off the grid, which the
+       sequencer never makes, so a mutant there would pass every bench run
+       and only the proof would catch it. ``test_mode`` reaches every gate
+       and its copies through ``test_enable`` alone, which the change leaves
+       as it was. After a scan shift the enable registers hold scan data,
+       as the control words and the contexts did before, so functional
+       operation still starts from a reset.
+     - low
+     - Run ``tests/enable/run.sh`` in ``make ci`` beside the lane proof,
+       and describe it on the verification page. Not done.
+     - open
+   * - U3
+     - Enable paths after the change. The first-stage gates of the seven
+       units take their enable one gate after the enable pair, or two after
+       the sequencer's ``issue_valid`` and ``issue_error`` flops. Their later
+       stages take the stage valid flops, as before. The wire to the gate
+       copies stays. In r6's worst path (+0.129 ns at ss) the logic from
+       ``u_engine.ctrl.row[3]`` to the last gate took 4.34 ns (nine logic
+       cells and four placement buffers), and sixteen wire and slew buffers
+       then took 5.44 ns to carry the enable from column 5s to a copy in
+       column 0n. The change removes only the first part.
+     - low
+     - None in the RTL. The gain is to be read at the copies' ``GATE`` pins
+       on the next run.
+     - Sign-off ``slack`` at ss on a full run of 77b43d1 or later, open
+   * - U4
+     - The specification's row for 77b43d1 cites the design review, Review
+       of release 1.1, H1, which does not exist. The path is the one of T26
+       and of the run record (After release 1.0, Run r6, release 1.1). The
+       row gives twelve gates and fifteen repeaters, where that path has
+       nine logic cells, four placement buffers and sixteen repeaters.
+       Unlike the earlier changes, the page gives no cell or flip-flop count
+       of the changed netlist.
+     - low
+     - Cite T26 and the run record, give the path's counts, and add the
+       netlist's counts once it is synthesized.
+     - none (documents)
+   * - U5
+     - Other text of the change. The engine page (Operands and registers)
+       still says that the valid bit is combined with ``phase_live`` in the
+       issue cycle, and its list of RTL assertions (State registers) leaves
+       out the new one. The keep comment above the lanes' control word names
+       ``control[12:9]`` and the rebuilt valid registers, but bit 12 is now
+       read only by the simulation assertion, and a Yosys run of the engine
+       drops it (13 to 12 bits). The registers that rebuild the valid are
+       now the enable pairs. The runs do not list 77b43d1 with its reason,
+       as the freeze rule asks (specification, RTL freeze).
+     - low
+     - Correct the two passages of the engine page and the comment, and
+       list the change in the runs with the run that measures it.
+     - none (documents)
+   * - U6
+     - Booth rows and tree at the most negative part. A multiplicand of
+       -32768 gives the rows -32768 and -65536, whose negations (32768 and
+       65536) fit the 18-bit row. A multiplier of -32768 gives a top digit
+       of -2 and no other, which the negation for conjugation or subtraction
+       turns into +2. Conjugation negates the Booth digits, so -(-32768) is
+       never formed as a 16-bit part. The extreme sums are 2^31 (all four
+       parts at -32768, conjugated) and -2^31 + 2^15, inside the 33 bits
+       that stage 2 keeps of the 34-bit add. A simulation of the lane
+       alone, outside the project's tests, compared 2,621,442 products (each
+       part at -32768 against every value of another, with and without
+       conjugation and real-only) with the integer product and norm() and
+       found no difference. A copy with the doubled row of a negative
+       multiplicand broken failed 1,904,216 of them.
+     - holds
+     - None
+     - ``make engine-test`` (bit-exact), in which every lane takes -32768
+       as a multiplier and as a multiplicand, the conjugated imaginary part
+       included, and lanes 0 and 3 take all four parts at -32768. The lane
+       proof compares with release 1.0's lane, whose first two stages are
+       the same, so it does not check the product itself.
+   * - U7
+     - Netlist proofs of the mapped arithmetic. ``equiv`` compares the final
+       netlist with the synthesized one, both after mapping, so it cannot
+       see a fault of the mapping. ``rtl`` compares the final netlist with
+       the RTL, and a register whose next state it does not prove rests on
+       64 random runs of 20,000 cycles, which will not bring -32768 into
+       both operands of a lane. In r6 the next states of 76 of 8,583
+       registers rested on those runs, and the run record does not say
+       which. Adder cells and the speed script restructure the lane trees,
+       the block sums and the recurrence most, so those are the likely
+       points.
+     - medium
+     - On the first run of the new mapping, read ``points.txt`` of the
+       ``rtl`` check. If a register of a lane, a block sum, the reciprocal
+       or the combiner is listed, prove that unit's mapped netlist against
+       its RTL alone, or simulate the mapped lane at the parts of U6.
+     - Sign-off ``rtl`` and ``gatesim`` and ``make netlist-match`` on the
+       new netlist, open
+   * - U8
+     - Order of sums and rounding. Integer addition is exact and
+       associative, so no grouping of a sum by ABC or by the adder cells
+       changes a bit of its result, provided that the netlist equals the
+       RTL (U7). The widths are the RTL's. The lane's tree works modulo
+       2^34 and its sum fits in 33 bits, and the block sum's 23 bits hold
+       five 20-bit terms. Each rounding is made once, at a fixed bit, on an
+       exact integer. These are the floor of norm(), fixed() half up from
+       the lane's exact sum, code() by adding 8, the combiner's fixed(y,
+       ``OUT_SHIFT``) and the reciprocal's floor. The block sum floors each
+       term before the exact sum, in the RTL and in the model alike, so the
+       order of its terms does not matter. No rounding depends on an order
+       of evaluation.
+     - holds
+     - None
+     - The lane proof (fixed() and code() against their definitions),
+       ``make engine-test`` and the bench on the RTL. On the netlist, the
+       checks of U7, open.
+   * - U9
+     - Setup with adder cells (m1, m2). The engine page records a trial
+       with the kit's adder cells that failed setup by 6 to 8 ns, because
+       the extracted adder cells formed ripple chains in the carry-propagate
+       adders and the digit recurrence. ``extract_fa`` and the adder map run
+       before ABC, and ABC does not restructure through a mapped cell, so
+       m1 and m2 keep such chains whichever script follows. m3 has no adder
+       cells.
+     - medium
+     - Adopt m1 or m2 only after a placement through the clock tree meets
+       setup at ss, and compare m3 at the same stage.
+     - A trial of each mapping through the clock tree, then sign-off
+       ``slack``, open
+   * - U10
+     - Hold at ff on the new netlist. A new mapping changes the cells, so
+       the placement, the tree's clusters, the gate copies and the hold
+       repair are all new. Adder and complex cells lie on the stages' long
+       paths, while hold is decided on register-to-register hops (r6's
+       worst, +0.061 ns, between two register-file words) and chain hops.
+       The ``GATE`` pins of the seven units now take an enable one or two
+       gates after a flop. Before the change T26 found +0.323 ns at ff as
+       the worst hold at any ``GATE`` pin. A copy takes the place of a leaf
+       buffer, so its clock pin is a cell earlier than an enable register's,
+       which favours hold, but that margin has not been measured.
+     - low
+     - Read hold at ff after the tree stage (``5_cts_hold_fast.rpt``) and
+       after routing, in ``func`` and ``shift``, with the gating checks at
+       the seven units' copies listed apart.
+     - Sign-off ``slack`` at ff in both modes on a full run, open
+   * - U11
+     - Scan through the new netlist. Adder and complex cells are
+       combinational, so no chain passes through them, and every flip-flop
+       is still swapped for its scan twin in place. The change adds 14
+       flip-flops (the enable pairs) and drops the valid bit of each unit's
+       control word, which synthesis no longer reads. The chains are stitched
+       again from the new placement, so every hop is new, including those of
+       the enable registers.
+     - low
+     - Run ``make scan-shift`` on the placed database of the new netlist,
+       and time its hops in ``shift`` at ff.
+     - ``scripts/scan_shift.sh`` in ``make signoff``, the floorplan check in
+       CI (eight chains and their spread) and sign-off ``slack`` in
+       ``shift``, open
+   * - U12
+     - Settings and the record. The comment on the sky130 mapping calls
+       ``ABC_AREA = 1`` the delay-oriented script that gave the fastest
+       adders, which no longer gives the reason once cell count decides. The
+       sign-off's ``record`` check holds the main figures within 2% of
+       ``runs/signoff.csv`` (``synth_cells`` 80,272, cell area, power, wire
+       length), so a mapping that changes the cell count fails it until the
+       file is renewed. The IHP reference keeps its own settings, which the
+       port allows, and ``make netlist-match`` still compares the two
+       netlists.
+     - low
+     - Rewrite the comment with the chosen mapping and its reason, and
+       renew the record (``SIGNOFF_RECORD=--record``) on the run that adopts
+       it.
+     - Sign-off ``record`` and ``make netlist-match`` on that run, open
+
+The proof of U1 and the simulation of U6 ran on the RTL alone. The cell
+counts of m1, m2 and m3, their timing and the netlist checks named above
+were not run for this review.
