@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof unit-test cold-start-sweep model-test tree-antenna clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof enable-proof unit-test cold-start-sweep model-test tree-antenna clean
 
 all: ci
 
@@ -33,6 +33,10 @@ engine-test:
 # Proof of the lane's result, fixed() and code() against release 1.0's lane
 lane-proof:
 	sh tests/lane/run.sh
+
+# Proof of the engine's registered clock-gate enables against the phase logic
+enable-proof:
+	sh tests/enable/run.sh
 
 # Unit tests of the ring node and the configuration crossing
 unit-test:
@@ -157,7 +161,7 @@ early-ihp: build/ccic_ihp/synth.v
 # timing-driven mode (flow/place.tcl), and the setting reaches every
 # prerequisite of ci, so a later make signoff places again.
 ci: PLACE_TIMING_DRIVEN = 0
-ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof unit-test check-cases model-test check-kit-files
+ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof enable-proof unit-test check-cases model-test check-kit-files
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -992,6 +992,87 @@ and the run record, not from a new session. The diodes' effect in T25 was
 measured with the diodes disconnected on the same tree, not on a tree
 balanced without them.
 
+Review of release 1.1
+---------------------
+
+Release 1.1 (run r6, commit c22a916) was read as a hand-off: the README, the
+run records after release 1.0, the worst paths of the release run, the clock
+tree, balancing and ECO scripts, the synthesis settings, the lane change and
+its proof, the pending list and the layout picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The worst setup path of r6 (+0.129 ns at ss) is a clock-gate enable
+       from ``u_engine.ctrl.row[3]``, clocked in region engine_5s, into
+       ``lanes[3].lane_unit.stage1_gate.u_gate_copy_49`` on column 0 north.
+       Nine gates and four buffers take it to 8.13 ns, and sixteen
+       repeaters carry it on to 13.57 ns, because every copy of a gate
+       shares the gate's enable net and the copies are spread over the
+       engine. The block's setup margin is this one net.
+     - medium
+     - Each lane, block-sum unit and the reciprocal unit takes its enable
+       from a pair of registers loaded a cycle ahead (77b43d1), and only
+       ``issue_valid`` and ``issue_error`` are combined after them. An
+       assertion in the engine holds each enable equal to the earlier one
+       in every cycle after reset. It fired in three bench runs when the
+       enable was broken to ignore ``issue_error``.
+     - Bench (16 of 16 with the assertion), ``make engine-test``; placed
+       timing of trial c2 (run record *Area recovery*); sign-off ``slack``
+       of the next release, open
+   * - H2
+     - The block has 80,272 synthesized cells, 2.2 times the estimate of
+       37,000, and the engine holds 88% of them. The area script maps every
+       full adder of the multiplier trees onto five or six gates.
+     - high
+     - Three mappings of the whole block were placed in the released
+       outline: the area script with the kit's adder cells (64,469 cells),
+       the speed script with them (53,004) and the speed script alone
+       (58,710). Each misses setup at ss by 2.0 to 3.1 ns after placement
+       and repair, in every arithmetic unit, because ``fa_1`` takes 1.0 to
+       1.2 ns a tree level and the speed script maps deeper paths (engine
+       page, Mapping). The mapping stays the area script, and the cell
+       count stays listed in the pending file.
+     - Trials m1 to m3 (run record *Area recovery*), open
+   * - H3
+     - ``constraints/sky130/synth.mk`` said that the delay-oriented ABC
+       script was used, above ``ABC_AREA = 1``, which selects the area
+       script.
+     - low
+     - The synthesis log of run r8 (release 1.1 rebuilt) reads ``Using ABC
+       area script.`` and runs no ``extract_fa``. The comment now says the
+       area script, without the kit's adder map, and gives the trials'
+       result.
+     - Synthesis log of r8
+   * - H4
+     - The lane change replaced the stimulus of ``limits_zero_x`` (zero
+       samples with full channel estimates at ``LAMBDA`` 0x6000) by zero
+       samples with estimates of at most one LSB at 0x6100, so the bench no
+       longer drives the old case.
+     - low
+     - The testbench runs only the cases it names, so the old stimulus
+       cannot come back as a case of its own. The verification page
+       (Earlier stimulus of limits_zero_x) gives what it reached, from
+       ``tests/model/limit_conditions.py``, and which case reaches it now.
+       One condition, a diagonal entering the top code with E of 64
+       before rounding, is reached by no bench case.
+     - ``tests/model/limit_conditions.py`` (model only); the uncovered
+       condition stays open
+   * - H5
+     - Power at ss on the workload is 133.9 mW with no split into clock
+       network, registers, logic and SRAMs.
+     - low
+     - The split of release 1.1 is measured on the rebuilt layout (run
+       r8).
+     - Sign-off ``power`` on r8 (run record *Area recovery*)
+
 Review of the changes for release 1.2
 -------------------------------------
 
@@ -1053,8 +1134,10 @@ every row on the mapping reads open.
        operation still starts from a reset.
      - low
      - Run ``tests/enable/run.sh`` in ``make ci`` beside the lane proof,
-       and describe it on the verification page. Not done.
-     - open
+       and describe it on the verification page. Done: ``make
+       enable-proof`` is part of ``make ci``, and the verification page
+       (Other checks) describes it.
+     - ``make enable-proof`` in CI
    * - U3
      - Enable paths after the change. The first-stage gates of the seven
        units take their enable one gate after the enable pair, or two after
@@ -1079,7 +1162,9 @@ every row on the mapping reads open.
        of the changed netlist.
      - low
      - Cite T26 and the run record, give the path's counts, and add the
-       netlist's counts once it is synthesized.
+       netlist's counts once it is synthesized. Done: the section Review of
+       release 1.1 above now holds row H1, the row gives nine gates, four
+       buffers and sixteen repeaters, and the page gives trial c2's counts.
      - none (documents)
    * - U5
      - Other text of the change. The engine page (Operands and registers)
@@ -1093,7 +1178,9 @@ every row on the mapping reads open.
        as the freeze rule asks (specification, RTL freeze).
      - low
      - Correct the two passages of the engine page and the comment, and
-       list the change in the runs with the run that measures it.
+       list the change in the runs with the run that measures it. Done: the
+       engine page and the comment are corrected, and trial c2 (run record
+       *Area recovery*) measures the change.
      - none (documents)
    * - U6
      - Booth rows and tree at the most negative part. A multiplicand of
@@ -1162,9 +1249,11 @@ every row on the mapping reads open.
        cells.
      - medium
      - Adopt m1 or m2 only after a placement through the clock tree meets
-       setup at ss, and compare m3 at the same stage.
-     - A trial of each mapping through the clock tree, then sign-off
-       ``slack``, open
+       setup at ss, and compare m3 at the same stage. Done: m1 misses by
+       3.07 ns after the repair, m2 and m3 by 2.81 and 2.01 ns after the
+       tree, in every arithmetic unit, so none is taken (engine page,
+       Mapping).
+     - Trials m1 to m3 (run record *Area recovery*)
    * - U10
      - Hold at ff on the new netlist. A new mapping changes the cells, so
        the placement, the tree's clusters, the gate copies and the hold
@@ -1208,9 +1297,13 @@ every row on the mapping reads open.
      - low
      - Rewrite the comment with the chosen mapping and its reason, and
        renew the record (``SIGNOFF_RECORD=--record``) on the run that adopts
-       it.
-     - Sign-off ``record`` and ``make netlist-match`` on that run, open
+       it. Done for the comment, which names the area script and the
+       trials' result. The mapping stays, so the record's cell count does
+       too.
+     - Sign-off ``record`` and ``make netlist-match`` on the next full run,
+       open
 
 The proof of U1 and the simulation of U6 ran on the RTL alone. The cell
 counts of m1, m2 and m3, their timing and the netlist checks named above
-were not run for this review.
+were not run for this review. The trials were run afterwards (run record
+*Area recovery*), and rows U2, U4, U5, U9 and U12 carry what followed.

@@ -314,8 +314,8 @@ Changes after the freeze
        unchanged, and an assertion in the engine holds each enable equal to
        the earlier one in every cycle after reset.
      - Release 1.1's worst setup path (+0.129 ns at ss) ran from the slot
-       counter ``row`` through the phase logic, twelve gates, into a copy of
-       lane 3's first-stage gate, and fifteen repeaters carried the enable
+       counter ``row`` through the phase logic, nine gates and four buffers, into a copy of
+       lane 3's first-stage gate, and sixteen repeaters carried the enable
        to copies spread over the engine (design review, Review of release
        1.1, H1)
 
@@ -326,6 +326,10 @@ run r1), and 104,147 cells are placed. With the lane's new third stage the
 netlist has 80,280 cells (76,556 logic, 8,245 flip-flops; trial rtl-s3), 315
 more, of which 186 are the stage's added flip-flops.
 
+The netlist of 77b43d1 with the registered enables (trial c2) has 80,336
+cells (76,634 logic, 8,250 flip-flops), 64 cells and 5 flip-flops more than
+release 1.1.
+
 Cells by unit
 ~~~~~~~~~~~~~
 
@@ -333,15 +337,15 @@ A flat netlist keeps the RTL's names only on its registers, so the split by
 unit comes from a second synthesis with the hierarchy kept (``make
 cells-by-unit``, which runs ``scripts/cells_by_unit.sh``). Each unit then
 keeps its boundary, and logic is neither shared nor merged across units, so
-the total is 87,259 cells without buffers against the flat netlist's 75,780
-logic cells, and 8,084 flip-flops against 7,990. Cells and area leave out
+the total is 88,434 cells without buffers against the flat netlist's 76,556
+logic cells, and 8,330 flip-flops against 8,245. Cells and area leave out
 the buffers, which are counted apart, and the eight SRAMs of the state
-bank. The table comes from ``make cells-by-unit UNIT_COMMIT=e51551d``,
-whose RTL equals that of f911408, with the synthesis settings of
-``constraints/sky130/synth.mk`` that include ``-nordff``. The IHP reference
-page gives the same split for IHP SG13G2.
+bank. The table is release 1.1's, from ``make cells-by-unit
+UNIT_COMMIT=c22a916`` with the synthesis settings of
+``constraints/sky130/synth.mk``. The IHP reference page gives the same
+split for IHP SG13G2 from an earlier commit.
 
-.. list-table:: Cells by unit, sky130hd, hierarchical synthesis of e51551d
+.. list-table:: Cells by unit, sky130hd, hierarchical synthesis of c22a916
    :header-rows: 1
 
    * - Unit
@@ -365,25 +369,25 @@ page gives the same split for IHP SG13G2.
      - 29
      - 18,062
    * - Engine, lane 0
-     - 8,503
-     - 362
-     - 319
-     - 48,269
+     - 8,652
+     - 384
+     - 365
+     - 48,856
    * - Engine, lane 1
-     - 8,649
-     - 362
-     - 327
-     - 48,733
+     - 8,973
+     - 408
+     - 356
+     - 50,749
    * - Engine, lane 2
-     - 8,649
-     - 362
-     - 327
-     - 48,733
+     - 10,339
+     - 409
+     - 418
+     - 56,654
    * - Engine, lane 3
-     - 8,649
-     - 362
-     - 327
-     - 48,733
+     - 10,545
+     - 433
+     - 419
+     - 58,770
    * - Engine, block sum 0
      - 4,503
      - 305
@@ -395,25 +399,25 @@ page gives the same split for IHP SG13G2.
      - 105
      - 17,384
    * - Engine, reciprocal
-     - 6,662
+     - 6,750
      - 374
-     - 143
-     - 37,058
+     - 149
+     - 37,159
    * - Engine, state registers
      - 12,479
      - 1,024
      - 990
      - 69,661
    * - Engine, slot control
-     - 430
-     - 73
-     - 13
-     - 3,422
+     - 504
+     - 80
+     - 12
+     - 3,920
    * - Engine, register file, operand networks and updates
-     - 15,609
-     - 2,188
-     - 739
-     - 110,410
+     - 12,361
+     - 2,191
+     - 574
+     - 96,988
    * - Combiner
      - 2,182
      - 59
@@ -425,43 +429,48 @@ page gives the same split for IHP SG13G2.
      - 44
      - 8,240
    * - Configuration
-     - 672
+     - 603
      - 105
-     - 32
-     - 4,783
+     - 26
+     - 4,569
    * - Ring node
-     - 644
+     - 659
      - 162
-     - 24
-     - 5,380
+     - 30
+     - 5,504
    * - Crossings, configuration
      - 150
      - 119
      - 0
-     - 2,549
+     - 2,552
    * - Crossings, status
-     - 244
-     - 78
-     - 14
-     - 2,371
+     - 340
+     - 110
+     - 22
+     - 3,283
    * - Reset synchronisers
      - 18
      - 6
      - 0
      - 165
-   * - Top level
-     - 1
+   * - Not in the unit list: u_ring_reset_seen
+     - 2
+     - 2
      - 0
-     - 8
-     - 4
+     - 40
+   * - Top level
+     - 159
+     - 16
+     - 10
+     - 1,033
    * - Total
-     - 87,259
-     - 8,084
-     - 3,867
-     - 543,990
+     - 88,434
+     - 8,330
+     - 3,975
+     - 553,625
 
-The four lanes hold 39% of the cells, the state registers 14% and the
-register file with the operand networks 18%.
+The four lanes hold 44% of the cells, the state registers 14% and the
+register file with the operand networks 14%.
 
 Placed cells
 ~~~~~~~~~~~~

@@ -432,6 +432,21 @@ broken rules (see the Sequencer protocol page). ``tests/model/test_model.py``
 checks the model itself and fails on a wrong group formula or a truncating
 diagonal code.
 
+``tests/enable/run.sh`` (``make enable-proof``, in CI) proves with SBY
+(``abc pdr``, unbounded) the engine's seven enable assertions: each unit's
+registered clock-gate enable equals its valid bit combined with
+``phase_live``, in every cycle after a first cycle in reset, with every
+control input and the reset free. The slot control's assertions of the
+issue rules are left out of the proof, so it holds for any sequence of
+issues, errors, loads and resets, off the grid too. Copies with
+``issue_live`` ignoring ``issue_error``, without the end-row clear of
+``context_next``, with the enables reset to zero and with the issue part
+taken from ``row`` instead of ``next_row`` each fail, and the script fails
+unless they do. The bench and the engine's unit test run the same
+assertions in simulation. The issue part in rows other than 0 and 14 is
+read only by an issue off the grid, which the sequencer never makes, so a
+mutant there passes every bench run and only this proof catches it.
+
 ``tests/lane/run.sh`` (``make lane-proof``, in CI) proves with SBY (``abc
 bmc3``) that the lane gives the same result as the lane of release 1.0, and
 that its fixed(b p, 12) and code() equal those that the engine of release

@@ -360,8 +360,8 @@ module ccic_engine
     logic [12:0]         control;
     logic [1:0]          enable;
 
-    // keep: without it synthesis moves control[12:9] into the slot table ROM's
-    // read port and merges the lanes' rebuilt valid registers, which leaves the
+    // keep: without it synthesis moves control[11:9] into the slot table ROM's
+    // read port and merges the lanes' registers, which leaves the
     // register-pairing proof without partners for them.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)

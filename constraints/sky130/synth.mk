@@ -29,8 +29,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
-# Mapping. The delay-oriented ABC script with the kit's adder map left out and
-# Yosys's own ABC pass skipped gave the fastest adders and multipliers on sky130hd.
+# Mapping: the ABC area script, with the kit's adder map left out and Yosys's
+# own ABC pass skipped. The speed script and the kit's adder cells give 20% to
+# 34% fewer cells, but each misses setup at ss by 2 to 3 ns after placement
+# (engine page, Mapping).
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 # -nordff: keep registers out of memory read ports, so that every register of
