@@ -51,6 +51,49 @@ The flow repeated this derivation at every synthesis (setting
 ``CORE_UTILIZATION``) until the RTL freeze. Since then ``CORE_WIDTH`` holds
 the width of the frozen netlist's outline, so that later netlists keep it.
 
+The chip keeps the block's place, so the outline stays when a netlist
+shrinks. ``scripts/check_floorplan.tcl`` holds the core at 5,674.10 x
+1,093.44 um and misses a netlist above 47%, and it reports a smaller
+netlist's utilization rather than missing it. The macros take 2.276 of the
+core's 6.204 mm2, so the utilization moves little with the cell count. The
+table gives it for the netlists of the area recovery (run record *Area
+recovery*).
+
+.. list-table:: Utilization in the released outline at the floorplan
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Cell area (mm2)
+     - Utilization
+   * - Frozen RTL (f911408)
+     - 79,465
+     - 0.513
+     - 46.0%
+   * - Release 1.1 (run r8, as r6)
+     - 80,272
+     - 0.524
+     - 46.2%
+   * - Registered enables (trial c2)
+     - 80,336
+     - 0.523
+     - 46.2%
+   * - Area script with adder cells (trial m1)
+     - 64,469
+     - 0.502
+     - 45.8%
+   * - Speed script with adder cells (trial m2)
+     - 53,004
+     - 0.513
+     - 46.0%
+   * - Speed script (trial m3)
+     - 58,710
+     - 0.517
+     - 46.1%
+
+An outline derived again at 46% from a smaller netlist would be a later
+derivative of the block, since the chip would have to move it.
+
 Macros
 ------
 
