@@ -1269,7 +1269,10 @@ every row on the mapping reads open.
      - Read hold at ff after the tree stage (``5_cts_hold_fast.rpt``) and
        after routing, in ``func`` and ``shift``, with the gating checks at
        the seven units' copies listed apart.
-     - Sign-off ``slack`` at ff in both modes on a full run, open
+     - Trial c2 after the tree and its repair: hold at ff +0.058 ns
+       (r8 +0.071 ns), and +0.43 ns at the worst ``GATE`` pin of lane 3's
+       first-stage gate. Sign-off ``slack`` at ff in both modes on a full
+       run, open
    * - U11
      - Scan through the new netlist. Adder and complex cells are
        combinational, so no chain passes through them, and every flip-flop
@@ -1281,8 +1284,9 @@ every row on the mapping reads open.
      - low
      - Run ``make scan-shift`` on the placed database of the new netlist,
        and time its hops in ``shift`` at ff.
-     - ``scripts/scan_shift.sh`` in ``make signoff``, the floorplan check in
-       CI (eight chains and their spread) and sign-off ``slack`` in
+     - ``scripts/scan_shift.sh`` on trial c2's placed database passes
+       (eight chains, 2,342 shifts), and the floorplan check in CI passes
+       on 886a0b5 (eight chains, 8,250 registers). Sign-off ``slack`` in
        ``shift``, open
    * - U12
      - Settings and the record. The comment on the sky130 mapping calls

@@ -472,6 +472,13 @@ split for IHP SG13G2 from an earlier commit.
 The four lanes hold 44% of the cells, the state registers 14% and the
 register file with the operand networks 14%.
 
+With the registered enables (``make cells-by-unit UNIT_COMMIT=4d3372a``)
+the total is 88,197 cells without buffers and 8,342 flip-flops. Only the
+engine's units change: the lanes by -1.3% to +0.9%, the reciprocal by
+-0.6%, the register file with the operand networks by +0.5% and the slot
+control by +3.0% (504 to 519 cells), which now gives the contexts of the
+next cycle.
+
 Placed cells
 ~~~~~~~~~~~~
 
