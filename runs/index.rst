@@ -675,3 +675,58 @@ standard-cell area as placed.
      -
      - 51.96% util. (as r6)
      - :doc:`after-release-1`
+   * - r8
+     - c22a916
+     - ``make build/ccic/final.odb THREADS=8`` from a clean clone (release 1.1 rebuilt), then sign-off ``power``; placement equal to r6's (MD5)
+     - 80,272 (76,556)
+     - +0.128
+     - 0
+     - +0.061
+     - 0
+     - 0 markers
+     - 0.883 (51.96% util.)
+     - :doc:`area-recovery`
+   * - m1
+     - 9973881, area script with the kit's adder cells
+     - repair, stopped
+     - 64,469 (60,757)
+     - -3.066
+     - -3,612.41
+     - +0.062
+     - 0.193
+     -
+     - 0.834
+     - :doc:`area-recovery`
+   * - m2
+     - 9973881, speed script with the kit's adder cells
+     - clock tree
+     - 53,004 (49,144)
+     - -2.813
+     - -3,218.50
+     - +0.084
+     - 0.193
+     -
+     - 0.893
+     - :doc:`area-recovery`
+   * - m3
+     - 9973881, speed script, no adder cells
+     - clock tree
+     - 58,710 (54,615)
+     - -2.012
+     - -2,087.99
+     - +0.065
+     - 0.194
+     -
+     - 0.947
+     - :doc:`area-recovery`
+   * - c2
+     - 4d3372a (registered enables)
+     - ``make build/ccic/final.odb`` at 8 threads from a clean clone, then sign-off ``power``
+     - 80,336 (76,634)
+     - +0.105
+     - 0
+     - +0.071
+     - 0
+     - 0 markers
+     - 0.884 (51.98% util.)
+     - :doc:`area-recovery`

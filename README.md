@@ -20,7 +20,39 @@ left out of the picture.
 
 ## Status
 
-**The block is signed off, and release 1.1 is run r6,** one untouched
+**Release 1.1 (run r6, commit c22a916) is the signed-off release.**
+Release 1.2, the recovery of area and power, has not been made. Three
+mappings of the whole block that give fewer cells (64,469, 53,004 and
+58,710 against 80,272) each miss setup at ss by 2.0 to 3.1 ns after
+placement and repair in the released outline, in every arithmetic unit
+(trials m1 to m3, `runs/area-recovery.rst`; engine page, Mapping), so the
+block keeps the area script and the cell count stays open. The commits
+after c22a916 register the engine's clock-gate enables a cycle ahead
+(77b43d1, design review H1), with a proof that they equal the earlier
+enables in every cycle (`make enable-proof`), hold the released outline in
+the floorplan check, and record the trials, the measurement of release 1.1
+(run r8) and the reviews of release 1.1 and of the changes (design review,
+rows H1 to H5 and U1 to U12). Trial c2 ran the stages of
+4d3372a at 8 threads on a clean clone to the final database: setup
++0.105 ns at ss and hold +0.071 ns at ff on the stage's own extraction
+(release 1.1 rebuilt as run r8: +0.128 and +0.061 ns), and release 1.1's
+worst path, the enable into lane 3's first-stage gate copies, reads
++5.24 ns (r6's sign-off: +0.129 ns). Its power at ss on the workload is
+133.5 mW against r8's 133.9 mW (clock network 17.6, registers 12.3, logic
+37.9 and SRAMs 66.1 mW in r8, the last an estimate), and `make
+netlist-match` against the IHP reference of 4d3372a passes on all 11,254
+outputs. No `make signoff` has run on a commit after c22a916, so every
+figure of the tables below is still r6's. Release 1.2 is to be release
+1.1's mapping with these changes, made by one untouched `make signoff
+THREADS=8` on a clean checkout of its commit. Its first ECO round will
+route every net again, as c2's did after a pin lost its access
+(`DRT-1231`), which took c2 4,585 s against 2,167 s in r8.
+
+To rebuild release 1.1, check out c22a916 in a clean clone with an empty
+build folder and run `make signoff THREADS=8`. Run r8 rebuilt its stages so
+and wrote r6's placement byte for byte (MD5 a18fff25...).
+
+Release 1.1 is run r6, one untouched
 `make signoff THREADS=8 VIEW_RUN=r6 SIGNOFF_RECORD=--record` on a clean
 clone of c22a916 with an empty build folder (4 hours 22 minutes, the first
 1 hour 30 minutes beside another whole run). The sign-off ends in
@@ -161,6 +193,19 @@ of the sign-off):
   0.5 dB allowed (`doc/accuracy.rst`, review rows F1 to F4).
 - The cell count is 2.2 times the mission's estimate of 37,000; the plan is
   corrected to the freeze's count (`doc/specification.rst`, RTL freeze).
+  The area recovery's target of 60,000 is missed: the three mappings that
+  reach 53,004 to 64,469 cells miss setup by 2.0 to 3.1 ns at placement,
+  because the kit's `fa_1` takes 1.0 to 1.2 ns a tree level at ss and the
+  speed script maps every unit's paths deeper (engine page, Mapping). A
+  tree of adder cells would need a lane stage more, with a new slot table
+  and update-loop margin. Release 1.2 is not made.
+- The earlier stimulus of `limits_zero_x` reached one condition that no
+  bench case reaches now (a diagonal entering the top code with E of 64
+  before rounding), and the locked testbench runs no case it does not name
+  (verification page, Earlier stimulus of limits_zero_x). The model writes
+  `limits_correlated`, which no bench run plays.
+- Which 76 registers of r6's `rtl` check rest on random cycles rather than
+  a proof was not read (design review U7).
 - Review rows left open: T29's second fix (balancing the macro groups
   against an offset measured on the route; the west group still extracts
   about 0.18 ns before its estimates, within the spread's budget in r6)
@@ -199,7 +244,9 @@ only under `rtl/KIT` and `constraints/KIT` (`scripts/check_kit_files.py`),
 runs `signoff run --only lock,design,bench,coverage,mutants` on `ccic` and
 `--only lock,design,bench` on `ccic_ihp`, sweeps the cold starts of the four
 reset runs over 200 random start states each (`make cold-start-sweep`),
-takes `ccic` through synthesis, floorplan, power grid and global placement
+proves the engine's registered clock-gate enables against the phase logic
+(`make enable-proof`, SymbiYosys), takes `ccic` through synthesis,
+floorplan, power grid and global placement
 with the CI checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the
 placed `ccic` and on the synthesized `ccic_ihp`, and holds the placed
