@@ -1073,6 +1073,13 @@ its proof, the pending list and the layout picture.
        r8).
      - Sign-off ``power`` on r8 (run record *Area recovery*)
 
+The tree's rows T29 (second fix) and T30 were decided on trial c2's tree,
+release 1.1's mapping with the registered enables, on its final database:
+``clk`` spans 2.417 to 2.961 ns at ss (spread 0.544 ns within the stage
+budget's 0.6 ns) and the worst tree pin reads 0.563 ns at
+``clk_column_9s/A``. Both stay open, with the tree and its settings of
+release 1.1.
+
 Review of the changes for release 1.2
 -------------------------------------
 

@@ -291,6 +291,26 @@ reference of 4d3372a (``make ihp-synth`` on a clean clone, 78,705 cells
 after its buffering) and c2's final netlist: ``all 11254 outputs match``
 for both.
 
+``make insertion-delay`` on c2's final database and its SPEF:
+
+.. code-block:: text
+
+   insertion: clk slow func sinks 7980 (macros 8, 8 tied clock pins left out) min 2.417 mean 2.722 max 2.961 ns at u_engine.lanes[1].ports[1].copies[1].pick[9]$_DFF_PN0_/CLK
+   insertion: ring_clk slow func sinks 278 (macros 0, 0 tied clock pins left out) min 3.591 mean 3.721 max 3.866 ns at u_config_cdc.payload[20]$_DFF_P_/CLK
+   insertion: slew slow func pins 13820 max 0.563 ns at clk_column_9s/A, limit 0.750 ns, 0 over
+   insertion: clk spread 0.544 ns within 0.600 ns at ss
+
+Against r6 (2.441 to 2.943 ns, spread 0.501 ns, worst tree pin 0.550 ns at
+``clk_column_0n/A``) the spread grew by 0.043 ns on the new placement,
+within its budget. The tree's rows T29 (the macro groups balanced against
+an offset measured on the route) and T30 (the engine roots' nets over the
+0.5 ns aim) were decided on this tree: both stay open, since the tree and
+its settings are release 1.1's and the figures moved by less than their
+margins. T30's worst pin is now on column 9s, at 0.563 ns.
+``make tree-antenna`` on the same database passes: the worst of 743 tree
+nets is at 0.727 of an antenna limit (r6: 0.874), against the ECO's repair
+margin of 0.9.
+
 What was not run
 ----------------
 

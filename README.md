@@ -213,7 +213,11 @@ of the sign-off):
   tree's 0.5 ns aim though under the 0.75 ns limit; `make insertion-delay`
   logs the worst tree pin, 0.550 ns at `clk_column_0n/A` in r6). Trial tr8
   with four engine roots brought the columns' inputs to 0.474 ns but the
-  macro groups' repeaters to 0.595 ns, and was not taken into the flow. T31's
+  macro groups' repeaters to 0.595 ns, and was not taken into the flow.
+  Both rows were decided again on trial c2's tree (the release's mapping
+  with the registered enables, final database): the spread is 0.544 ns
+  within 0.6 ns and the worst tree pin 0.563 ns at `clk_column_9s/A`, so
+  both stay open with the tree of release 1.1. T31's
   report is `make tree-antenna`, run on r6's final database: the tree's
   worst net is at 0.874 of an antenna limit, under the ECO's repair margin
   of 0.9; it is not part of `make signoff`.
