@@ -162,6 +162,13 @@ Closed:
 - The review of the clock-structure changes after r3 (design review, rows
   T23 to T33); T29's first fix is in r6, T31 (with `make tree-antenna`)
   and T33 are done.
+- The review of release 1.1 (design review, H1 to H5) and of the changes
+  that followed (U1 to U12): the engine's registered clock-gate enables
+  (H1) with their proof and assertions, built and routed in trial c2 but
+  not yet signed off; the synthesis comment (H3); the earlier stimulus of
+  `limits_zero_x` measured on the model (H4); the power split of release
+  1.1 (H5, run r8). Three mappings for fewer cells were placed and
+  measured (H2), and none is taken.
 - Constraints by mode for both kits, synthesis for both kits (the IHP
   reference without ABC's buffers, `doc/ihp_reference.rst`), and the team's
   stages from floorplan to GDS.
