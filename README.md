@@ -180,9 +180,10 @@ Closed:
 - `runs/signoff.csv` renewed from r6 with `--record`.
 - `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
   (30 passed).
-- CI time: `.ci/run` with an empty HOME on a clean checkout of b1de8e4
-  passed in 11.4 minutes (b44759a: 26.0), within the aim of 20, since the
-  landing checks place without the timing-driven mode (below).
+- CI time: `.ci/run` with an empty HOME on a clean checkout of 9e45ccb
+  passed in 11.7 minutes (b1de8e4: 11.4, b44759a: 26.0), within the aim of
+  20, since the landing checks place without the timing-driven mode
+  (below).
 
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
@@ -270,9 +271,8 @@ floorplan at 8 threads the placement stage takes 1,331 s with the mode,
 judge constraints, macros, supplies, scan chains and taps, and pass on
 both placements; the timing-driven placement itself is exercised only by
 `make signoff`. A run of `.ci/run` with an empty HOME on a clean checkout
-of b1de8e4 passed in 11.4 minutes (b44759a, with the timing-driven
-placement: 26.0), against the aim of 20; the mutants of the bench and the
-cold-start sweep now take most of it.
+of 9e45ccb passed in 11.7 minutes (b1de8e4: 11.4; b44759a, with the timing-driven placement: 26.0), against the aim of
+20; the mutants of the bench and the cold-start sweep take most of it.
 
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
@@ -376,9 +376,14 @@ and rumur for `make model`.
 | `runs/` | the table of runs and a record of each run that decided something |
 
 The figures above come from run r6 (commit c22a916), release 1.1; release
-1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Later commits change
-documents, records and report scripts, apart from b1de8e4, which adds the
-CI's placement switch to the placement stage. Run r7, `make signoff
+1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Commits after c22a916
+change documents, records, checks and report scripts, apart from b1de8e4,
+which adds the CI's placement switch to the placement stage, and 77b43d1,
+which registers the engine's clock-gate enables and so changes the
+netlist. main's head is therefore not the signed-off design: its stages
+ran only in trial c2 (figures in the Status section and
+`runs/area-recovery.rst`), and release 1.1 is rebuilt from c22a916. Run
+r7, `make signoff
 THREADS=8` on a clean clone of 449e1c3 (whose flow files are those of
 every later commit), rebuilt every stage into files equal byte for byte to
 r6's: the synthesized netlist, every database from floorplan to
@@ -387,5 +392,5 @@ differ only in their date line, the GDS only in its records' dates, and
 the SDC and pin table only in the run's name. The session ended during
 r7's sign-off, so r7 has no verdict of its own; the sign-off reads those
 files, and r6's verdict is that of their content.
-`.ci/run` with an empty HOME on a clean checkout of b1de8e4 passed in 11.4
+`.ci/run` with an empty HOME on a clean checkout of 9e45ccb passed in 11.7
 minutes.
