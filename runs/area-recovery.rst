@@ -291,6 +291,13 @@ reference of 4d3372a (``make ihp-synth`` on a clean clone, 78,705 cells
 after its buffering) and c2's final netlist: ``all 11254 outputs match``
 for both.
 
+.. figure:: ../doc/images/placement-c2.png
+
+   Placement of trial c2 after its repair, drawn by ``flow/images.py``
+   (``make build/ccic/placement.png``) from c2's ``4_repair.def``: the
+   four SRAMs of each group (dark), the channel between their rows, and
+   the engine's cells (light) between the groups. Tap cells are left out.
+
 ``make insertion-delay`` on c2's final database and its SPEF:
 
 .. code-block:: text
