@@ -42,6 +42,7 @@ module ccic
   logic ring_port_rst_n;
   logic ring_logic_rst_n;
   logic ring_up;
+  logic core_up;
 
   // Input stage to sequencer and engine
   logic        head_valid;
@@ -146,6 +147,14 @@ module ccic
     .clk     (clk),
     .async_in(ring_rst_n),
     .sync_out(ring_up)
+  );
+
+  // The core reset pin as the ring sees it, so that the status registers read the reset
+  // figures while the core is in reset (in shift the pin is held inactive)
+  ccic_sync u_core_reset_seen (
+    .clk     (ring_clk),
+    .async_in(rst_n),
+    .sync_out(core_up)
   );
 
   // Carrier path
@@ -378,6 +387,7 @@ module ccic
     .core_status(core_status),
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_logic_rst_n),
+    .core_up    (core_up),
     .ring_status(ring_status)
   );
 

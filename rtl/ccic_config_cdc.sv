@@ -33,6 +33,7 @@ module ccic_config_cdc
   logic        send_reinit;
   logic        start;
   logic        take;
+  logic [2:0]  settle;
   logic        payload_clk;
   logic        capture_clk;
   config_set_t payload;
@@ -97,11 +98,23 @@ module ccic_config_cdc
     .sync_out(request_synced)
   );
 
+  // Drop every request seen in the first cycles after a core reset. Such a request can be
+  // one that the reset cut or that started while the core was in reset, so its payload may
+  // predate the last commit; it is acknowledged but not taken, and the ring side answers
+  // want with the committed set as it then stands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 3'd0;
+    end else if (!(&settle)) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
   // Take no set while the ring reset pin is seen low on clk: before the ring node's own
   // reset has acted, its side of the crossing holds the state it powered up in. A request
   // in that time is still acknowledged, so the handshake ends, but the core keeps asking
   // (want) and takes the set that the reset ring node sends afterwards.
-  assign take = request_synced & ~acknowledge & ring_up;
+  assign take = request_synced & ~acknowledge & ring_up & (&settle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

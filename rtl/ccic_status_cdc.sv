@@ -11,16 +11,18 @@ module ccic_status_cdc
   // Ring side
   input  logic    ring_clk,
   input  logic    ring_rst_n,
+  input  logic    core_up,
   output status_t ring_status
 );
 
   logic    request;
-  logic [3:0] settle;
+  logic [4:0] settle;
   logic    request_synced;
   logic    acknowledge;
   logic    acknowledge_synced;
   logic    send;
   logic    take;
+  logic [1:0] core_settle;
   logic    payload_clk;
   status_t payload;
 
@@ -33,13 +35,14 @@ module ccic_status_cdc
 
   assign send = rst_n & (&settle) & ~request & ~acknowledge_synced;
 
-  // Wait 15 cycles after a core reset, so that a request cut by the reset has been taken or dropped
-  // by the ring side before the payload changes
+  // Wait 31 cycles after a core reset, so that a request cut by the reset has been dropped by
+  // the ring side before the payload changes, and the first new one comes after the ring side
+  // has seen the core leave its reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle <= 4'd0;
+      settle <= 5'd0;
     end else if (!(&settle)) begin
-      settle <= settle + 4'd1;
+      settle <= settle + 5'd1;
     end
   end
 
@@ -72,7 +75,18 @@ module ccic_status_cdc
     .sync_out(request_synced)
   );
 
-  assign take = request_synced & ~acknowledge;
+  // Show the reset figures while the core reset pin is seen low, and take no snapshot until
+  // three cycles after it is seen high again, so that a request cut by the core reset is
+  // acknowledged but not taken
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n || !core_up) begin
+      core_settle <= 2'd0;
+    end else if (!(&core_settle)) begin
+      core_settle <= core_settle + 2'd1;
+    end
+  end
+
+  assign take = request_synced & ~acknowledge & (&core_settle);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -83,7 +97,7 @@ module ccic_status_cdc
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !core_up) begin
       ring_status <= '0;
     end else if (take) begin
       ring_status <= payload;

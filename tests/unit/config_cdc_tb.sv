@@ -83,6 +83,19 @@ module config_cdc_tb;
     end
   end
 
+  // Record the first set that the core takes after each of its resets
+  bit          first_open = 1'b0;
+  config_set_t first_set;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      first_open <= 1'b1;
+    end else if (set_valid && first_open) begin
+      first_open <= 1'b0;
+      first_set <= set_data;
+    end
+  end
+
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       $display("config_cdc_tb: FAIL %s", what);
@@ -127,6 +140,7 @@ module config_cdc_tb;
 
   initial begin
     int sets_before;
+    int longest = 0;
     allowed.push_back({1'b0, LAMBDA_RESET[14:0], INIT_DIAG_RESET, WEIGHT_MIN_RESET, OUT_SHIFT_RESET[4:0]});
 
     // Release both resets; the core asks and gets the reset set
@@ -143,6 +157,25 @@ module config_cdc_tb;
     commit_set(15'h6000, 16'h8800, 1'b1);
     wait_idle();
     check(sets == 2 && last_set == {1'b1, 15'h6000, 16'h8800, 16'h1111, 5'd7}, "committed set taken");
+
+    $display("config_cdc_tb: a commit reaches the running core within 16 ring cycles");
+    for (int offset = 0; offset < 24; offset++) begin
+      int cycles;
+      cycles = 0;
+      sets_before = sets;
+      repeat (offset) @(posedge clk);
+      commit_set(15'(16'h6080 + offset), 16'h8880, 1'b0);
+      while (transfer_busy && cycles < 200) begin
+        @(posedge ring_clk);
+        cycles++;
+      end
+      // the commit's data word landed one ring cycle before the end of commit_set
+      cycles++;
+      check(cycles <= 16 && sets == sets_before + 1,
+            $sformatf("offset %0d: set taken and COMMAND bit 0 low %0d ring cycles after the data word", offset, cycles));
+      longest = (cycles > longest) ? cycles : longest;
+    end
+    $display("config_cdc_tb: longest commit to COMMAND bit 0 low, %0d ring cycles", longest);
 
     $display("config_cdc_tb: ring reset in each cycle of a transfer");
     for (int offset = 0; offset < 10; offset++) begin
@@ -192,6 +225,49 @@ module config_cdc_tb;
       ring_rst_n = 1'b1;
       repeat (30) @(posedge ring_clk);
       wait_idle();
+    end
+
+    $display("config_cdc_tb: the first set after a core reset is the last one committed");
+    for (int offset = -8; offset < 8; offset++) begin
+      // commit A near the fall of rst_n, then B while the core is in reset
+      if (offset < 0) begin
+        commit_set(15'(16'h6500 + offset + 8), 16'h8D00, 1'b0);
+        repeat (-offset) @(posedge ring_clk);
+        #1;
+        rst_n = 1'b0;
+      end else begin
+        @(posedge ring_clk);
+        #1;
+        rst_n = 1'b0;
+        repeat (offset) @(posedge ring_clk);
+        commit_set(15'(16'h6500 + offset + 8), 16'h8D00, 1'b0);
+      end
+      repeat (3) @(posedge ring_clk);
+      commit_set(15'(16'h6600 + offset + 8), 16'h8E00, 1'b0);
+      repeat (3) @(posedge ring_clk);
+      #1;
+      rst_n = 1'b1;
+      repeat (30) @(posedge ring_clk);
+      wait_idle();
+      check(!first_open && first_set[51:0] == {15'(16'h6600 + offset + 8), 16'h8E00, 16'h1111, 5'd7},
+            $sformatf("A at %0d ring cycles from the fall of rst_n: first set %h after the reset is B", offset,
+                      first_set));
+    end
+
+    $display("config_cdc_tb: a commit shortly before rst_n rises is the first set");
+    for (int lead = 0; lead < 12; lead++) begin
+      @(posedge ring_clk);
+      #1;
+      rst_n = 1'b0;
+      repeat (12) @(posedge ring_clk);
+      commit_set(15'(16'h6700 + lead), 16'h8F00, 1'b0);
+      repeat (lead) @(posedge ring_clk);
+      #1;
+      rst_n = 1'b1;
+      repeat (30) @(posedge ring_clk);
+      wait_idle();
+      check(!first_open && first_set[51:0] == {15'(16'h6700 + lead), 16'h8F00, 16'h1111, 5'd7},
+            $sformatf("commit %0d ring cycles before rst_n rises: first set %h", lead, first_set));
     end
 
     $display("config_cdc_tb: two commits back to back leave the later set last");

@@ -26,3 +26,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_
 echo "unit: running config_cdc_tb"
 "$out/config_cdc/config_cdc_tb" | tee "$out/config_cdc.log" | grep "config_cdc_tb:"
 grep -q "config_cdc_tb: PASS" "$out/config_cdc.log"
+
+echo "unit: building status_cdc_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+  --top-module status_cdc_tb -Mdir "$out/status_cdc" -o status_cdc_tb \
+  "$rtl/ccic_pkg.sv" "$rtl/ccic_sync.sv" "$rtl/ccic_reset_sync.sv" "$rtl/ccic_status_cdc.sv" \
+  "$rtl/sky130/ccic_clock_gate.sv" $cells "$root/tests/unit/status_cdc_tb.sv" > "$out/status_cdc.build.log" 2>&1
+
+echo "unit: running status_cdc_tb"
+"$out/status_cdc/status_cdc_tb" | tee "$out/status_cdc.log" | grep "status_cdc_tb:"
+grep -q "status_cdc_tb: PASS" "$out/status_cdc.log"
