@@ -29,8 +29,7 @@ registers.
      - Reason
    * - ``ABC_AREA``
      - 1
-     - Selects the flow's delay-oriented ABC script, which gave the faster
-       logic on both kits
+     - Selects the flow's ABC area script, as on sky130hd
    * - ``ADDER_MAP_FILE``
      - empty
      - The kit's adder map is left out, as on sky130hd
@@ -56,7 +55,7 @@ registers.
 Buffers
 ~~~~~~~
 
-ABC's delay script buffers heavily on this kit. The flat netlist came out of
+ABC's area script buffers heavily on this kit. The flat netlist came out of
 Yosys with 72,863 buffers among 144,761 cells, so half of the netlist and
 46% of its standard-cell area were buffers. After synthesis the
 ``ihp-synth`` rule runs ``flow/ihp_buffers.tcl`` in OpenROAD, which does

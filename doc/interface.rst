@@ -107,7 +107,7 @@ Ports
    * - ``scan_en``
      - in
      -
-     - Scan shift enable
+     - Scan shift enable; low in the application
    * - ``scan_in[7:0]``
      - in
      -
@@ -128,7 +128,8 @@ bits 27 to 14.
 
 A weight or diagonal code has a 6-bit exponent E in bits 15 to 10 and a
 10-bit fraction M in bits 9 to 0, and stands for (1 + M/1024) * 2^(E - 48).
-A weight of 0 means that the carrier carries no information.
+The code 0x0000 also stands for 2^-48, and a carrier with weight 0x0000
+carries no usable information.
 
 Carrier stream
 --------------
@@ -218,8 +219,10 @@ Registers
      - W
      -
      - Bit 0 commits the configuration registers. Bit 1 commits and also
-       re-initialises the state of every group. Reads return bit 0 high while
-       a committed set is on its way to the core.
+       re-initialises the state of every group. A write with bits 1 and 0
+       both 0 has no effect. Reads return bit 0 high from a commit until the
+       core has taken that set, also across a core reset, and may return it
+       high while the set that the core asks for after its reset crosses.
    * - 0x02
      - ``LAMBDA``
      - RW
@@ -273,12 +276,16 @@ Registers
 
 Registers 0x02 to 0x05 are written by software and read back as written,
 all 16 bits; only the fields above reach the core. Writes to the read-only
-registers are ignored, and bits 15 to 1 of ``COMMAND`` read as 0. While the
-core is in reset, bit 0 of ``COMMAND`` stays high, and a set committed then is
-the first set that the core takes.
+registers are ignored, and bits 15 to 1 of ``COMMAND`` read as 0.
 The core works from its own copy of the last committed set, not from these
-registers. ``STATUS``, ``ERRORS``, ``CLAMPS`` and ``UCLAMPS`` show the core's
-figures with a delay of a few ring cycles.
+registers. After its reset the core takes the last set committed before it
+asks, so a set committed while the core is in reset is the first set that
+the core takes.
+
+``STATUS``, ``ERRORS``, ``CLAMPS`` and ``UCLAMPS`` show the core's figures
+with a delay of at most 16 cycles of ``ring_clk``. While the core is in reset
+they read 0. For up to 20 cycles of ``ring_clk`` after ``ring_rst_n`` rises
+they may still show the figures of when it fell.
 
 The upper bound of lambda is the highest ``LAMBDA`` at which one update with
 no signal on a branch still raises every diagonal code below the top code.
@@ -295,11 +302,14 @@ A write of ``COMMAND`` copies ``LAMBDA``, ``INIT_DIAG``, ``WEIGHT_MIN`` and
 without a commit never reach the core. The committed set crosses to the core
 after each commit, and whenever the core asks for it after its own reset.
 
-The core applies a set as follows.
+With the core out of reset, a committed set reaches it, and ``COMMAND``
+bit 0 reads 0, within 16 cycles of ``ring_clk`` after the data word of the
+``COMMAND`` write. The core applies a set as follows.
 
 - The first set after a core reset takes effect at once, whole. The core then
   initialises all 469 groups with its ``INIT_DIAG`` and only then raises
-  ``in_ready``.
+  ``in_ready``. A re-initialise request in that set is met by this
+  initialisation.
 - A later set takes effect before the next carrier with ``in_first`` is
   processed. Carriers before that one use the old set.
 - A set committed with bit 1 of ``COMMAND`` also re-initialises at that same
@@ -321,8 +331,8 @@ Resets
 
 Both resets are sampled on their own clock, through a two-stage synchroniser,
 so their assertion and release both take effect on clock edges. While
-``test_mode`` is high the synchronisers are bypassed and each reset pin acts
-directly.
+``test_mode`` is high the synchronisers are bypassed, and each reset pin
+clears the port flip-flops on the next rising edge of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +368,9 @@ synchroniser, and takes no set while it sees the pin low: a request in that
 time is acknowledged, so the handshake ends, but not taken, and the core keeps
 asking until the reset ring node sends its committed set. A core reset alone
 is not affected, and a ring reset alone still leaves the core's copy as it is.
+
+Either clock may stop, held low, outside the resets. A transfer between the
+clocks completes when both run again.
 
 After ``ring_rst_n`` rises, ``ring_in_valid`` must stay low for a quiet time
 of 4 cycles of ``ring_clk``. A frame that starts in the cycle after the quiet

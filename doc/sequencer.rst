@@ -262,22 +262,32 @@ With ``test_mode`` high both outputs follow the pin.
      - 3rd
    * - Core logic runs again, after ``rst_n`` rises
      - 4th
-   * - A set that waits on the ring is taken, after ``rst_n`` rises
-     - 4th
+   * - The set is taken, with no transfer open as the reset ends
+     - 16th or 17th
    * - The set is applied
-     - 21st
+     - 33rd or 34th
    * - Initial words written
-     - 24th to 492nd
-   * - ``in_ready`` rises, with a set waiting
-     - 493rd
-   * - ``in_ready`` rises, when the core has to ask for the set
-     - about 507th (set taken about 14 edges later)
+     - 36th to 504th
+   * - ``in_ready`` rises, with no transfer open as the reset ends
+     - 505th or 506th
+   * - ``in_ready`` rises, with a set committed while ``rst_n`` was low, its
+       ``COMMAND`` data word at least half a cycle of ``ring_clk`` before
+       ``rst_n`` rose
+     - 517th to 522nd (set taken on the 28th to 33rd)
+
+The core asks for a set once its reset has ended, and the ring side answers
+with the committed set as it then stands. A request that was open when the
+reset ended can hold an older set, so the core acknowledges every request
+that it sees in its first seven cycles without taking it, and takes the set
+that the ring side then sends again. This costs about 15 edges when a set
+was committed while ``rst_n`` was low. A set whose ``COMMAND`` data word
+lands before ``rst_n`` rises is therefore the first set the core takes
+(``tests/resets/reset_edges.sh`` measures the edges above).
 
 A carrier taken on the edge where ``in_ready`` falls is lost with the others
-that were not delivered. The core asks for a set only after its reset has
-ended, so a set committed while ``rst_n`` is low is the first set the core
-takes. While the core is in reset a committed set cannot be delivered, so
-``COMMAND`` bit 0 stays high.
+that were not delivered. While the core is in reset a committed set cannot be
+delivered, so ``COMMAND`` bit 0 stays high from the commit until the core has
+taken the set after its reset.
 
 .. list-table:: Ring reset, in rising edges of ``ring_clk``
    :header-rows: 1

@@ -31,8 +31,8 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 # Corners for repair
 export CORNERS = slow fast
 
-# Mapping, as for sky130hd. ABC_AREA = 1 selects ABC's delay-oriented script,
-# which gave the faster logic on this kit too.
+# Mapping, as for sky130hd: the ABC area script, with the kit's adder map left
+# out and Yosys's own ABC pass skipped.
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 # -nordff: keep registers out of memory read ports, so that the two kits keep

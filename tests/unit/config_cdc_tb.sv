@@ -158,7 +158,7 @@ module config_cdc_tb;
     wait_idle();
     check(sets == 2 && last_set == {1'b1, 15'h6000, 16'h8800, 16'h1111, 5'd7}, "committed set taken");
 
-    $display("config_cdc_tb: a commit reaches the running core within 16 ring cycles");
+    $display("config_cdc_tb: a commit reaches the running core within 16 ring cycles, alone or behind another");
     for (int offset = 0; offset < 24; offset++) begin
       int cycles;
       cycles = 0;
@@ -173,6 +173,25 @@ module config_cdc_tb;
       cycles++;
       check(cycles <= 16 && sets == sets_before + 1,
             $sformatf("offset %0d: set taken and COMMAND bit 0 low %0d ring cycles after the data word", offset, cycles));
+      longest = (cycles > longest) ? cycles : longest;
+    end
+    // A frame takes two cycles and follows a cycle with ring_in_valid low, so commits land
+    // at least three ring cycles apart
+    for (int gap = 3; gap < 12; gap++) begin
+      int cycles;
+      cycles = 0;
+      sets_before = sets;
+      commit_set(15'(16'h60A0 + gap), 16'h88A0, 1'b0);
+      repeat (gap - 1) @(posedge ring_clk);
+      commit_set(15'(16'h60C0 + gap), 16'h88C0, 1'b0);
+      while (transfer_busy && cycles < 200) begin
+        @(posedge ring_clk);
+        cycles++;
+      end
+      cycles++;
+      check(cycles <= 16 && last_set[51:0] == {15'(16'h60C0 + gap), 16'h88C0, 16'h1111, 5'd7},
+            $sformatf("gap %0d: the later set taken and COMMAND bit 0 low %0d ring cycles after its data word",
+                      gap, cycles));
       longest = (cycles > longest) ? cycles : longest;
     end
     $display("config_cdc_tb: longest commit to COMMAND bit 0 low, %0d ring cycles", longest);
