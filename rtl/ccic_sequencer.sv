@@ -60,6 +60,7 @@ module ccic_sequencer
   logic       credit_ok;
   logic       engine_empty;
   logic       config_hold;
+  logic       head_applied;
   logic [8:0] init_address;
 
   // Pool tags
@@ -150,8 +151,20 @@ module ccic_sequencer
   assign engine_empty = (in_flight == 3'd0) & (busy == 4'd0);
 
   // Hold an in_first carrier while a new set waits, and apply it with the engine empty
-  assign config_hold = head_valid & head_first & pending_valid;
+  assign config_hold = head_valid & head_first & pending_valid & ~head_applied;
   assign apply = (mode == RUN) & config_hold & pending_ready & engine_empty;
+
+  // Mark a head carrier that has had its apply. A set that lands while it waits, during a
+  // re-initialisation too, then waits for the next in_first carrier, so no carrier mixes two sets.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_applied <= 1'b0;
+    end else if (pop) begin
+      head_applied <= 1'b0;
+    end else if (apply) begin
+      head_applied <= 1'b1;
+    end
+  end
 
   // Find the head carrier's register
   assign held = tag_valid | tag_filling;
@@ -512,6 +525,25 @@ module ccic_sequencer
 
   assert property (issue_when_allowed)
     else $error("a carrier that could issue did not");
+
+  // At most one apply for each head carrier, counted until it pops
+  logic applied_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pop) begin
+      applied_seen <= 1'b0;
+    end else if (apply) begin
+      applied_seen <= 1'b1;
+    end
+  end
+
+  property one_apply_per_carrier;
+    @(posedge clk) disable iff (!rst_n)
+      apply |-> !applied_seen;
+  endproperty
+
+  assert property (one_apply_per_carrier)
+    else $error("second set applied for the same head carrier");
 
   // Loads land only in a register that waits for one
   property load_expected;
