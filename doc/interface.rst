@@ -150,6 +150,11 @@ The block sustains one carrier every 14 cycles when the source never waits
 and the sink never stalls. The carriers of one symbol then take 78,638 cycles
 from carrier 0 to carrier 0 of the next symbol.
 
+While ``out_ready`` is high, an offered carrier is taken, and a taken carrier
+leaves, within 600 cycles of ``clk``, a re-initialisation included. A carrier
+that waits behind two re-initialisations, at two ``in_first`` carriers in a
+row, can take up to 1,100 cycles to leave.
+
 The carrier index selects the stored state. Carrier k belongs to group
 g = 2 * floor(k / 24) + (k mod 2), so groups 0 to 468 hold twelve alternate
 carriers each and group 468 holds carrier 5616 alone. Indices need not arrive
@@ -317,6 +322,9 @@ bit 0 reads 0, within 16 cycles of ``ring_clk`` after the data word of the
   discards the state in flight, writes the initial state into all 469 groups,
   and then processes the ``in_first`` carrier from the initial state.
   ``in_ready`` may be low meanwhile.
+- A set that arrives after the ``in_first`` carrier has had its set,
+  during its re-initialisation too, takes effect at the next carrier with
+  ``in_first``.
 - Two commits before the next ``in_first`` leave only the later set. A
   re-initialise request stays pending until it acts, whatever the later
   commit asks.

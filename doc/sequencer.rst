@@ -219,6 +219,10 @@ request from either of them stays.
   Once the divider is done, no carrier is in flight and no register is busy,
   the set is applied in one cycle, and the carrier issues at the next slot
   boundary. Carriers ahead of it use the old set.
+- A head carrier takes one apply at most. A set that arrives after the apply,
+  during the re-initialisation too, stays pending and applies at the next
+  ``in_first`` carrier, so every carrier is processed with one whole set and
+  the initial state of that same set.
 - With the re-initialise flag, the sequencer then waits until no fetch is
   outstanding, invalidates every tag without write-back, and writes the
   initial word into all 469 words with the new ``INIT_DIAG``. The

@@ -36,3 +36,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_
 echo "unit: running status_cdc_tb"
 "$out/status_cdc/status_cdc_tb" | tee "$out/status_cdc.log" | grep "status_cdc_tb:"
 grep -q "status_cdc_tb: PASS" "$out/status_cdc.log"
+
+echo "unit: building sequencer_config_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+  --top-module sequencer_config_tb -Mdir "$out/sequencer_config" -o sequencer_config_tb \
+  "$rtl/ccic_pkg.sv" "$rtl/ccic_core_config.sv" "$rtl/ccic_sequencer.sv" \
+  "$root/tests/unit/sequencer_config_tb.sv" > "$out/sequencer_config.build.log" 2>&1
+
+echo "unit: running sequencer_config_tb"
+"$out/sequencer_config/sequencer_config_tb" | tee "$out/sequencer_config.log" | grep "sequencer_config_tb:"
+grep -q "sequencer_config_tb: PASS" "$out/sequencer_config.log"
