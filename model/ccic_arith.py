@@ -176,8 +176,9 @@ def carrier(x, h, state, config):
     in one-based terms) and 'd' (four 16-bit codes).
     config: dict with 'lam' (C), 'inv_lam' (C), 'weight_min' (C), 'out_shift'.
     Returns (new_state, carrier (re, im), weight code, clamps, saturations).
-    clamps counts the diagonals whose code enters a bound of the code range in
-    this update; a diagonal that stays at its bound is not counted again.
+    clamps counts the diagonals whose new code is at a bound of the code range
+    (0x0000 or 0xFFFF, clamped or rounded onto it) that the old code did not
+    hold; a diagonal that stays at its bound is not counted again.
     saturations counts the off-diagonal values of which either part saturates.
     """
     pairs = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
@@ -210,9 +211,9 @@ def carrier(x, h, state, config):
     clamps = 0
     d_new = []
     for j in range(4):
-        code, clamped = c_to_d(cmul(dc[j], rho[j], real_out=True))
+        code, _ = c_to_d(cmul(dc[j], rho[j], real_out=True))
         d_new.append(code)
-        clamps += int(clamped and code != state["d"][j])
+        clamps += int(code in (0x0000, 0xFFFF) and code != state["d"][j])
 
     # new factor
     p = {j: cmul(f[j], r[j], conj_a=True) for j in range(1, 4)}

@@ -604,7 +604,6 @@ module ccic_engine
   logic [32*LANES-1:0] lane_factor_data;
   logic [LANES-1:0]    lane_diagonal_valid;
   logic [16*LANES-1:0] lane_diagonal_data;
-  logic [LANES-1:0]    lane_diagonal_clamp;
   logic [LANES-1:0]    lane_factor_saturated;
   logic [LANES-1:0]    lane_factor_phase;
   logic [LANES-1:0]    lane_diagonal_entered;
@@ -687,18 +686,17 @@ module ccic_engine
             old_code = old_code | view_data[256 * lane_phase + 192 + 16 * field +: 16];
       end
 
-      // A clamp counts only when the code enters its bound, so a diagonal that
-      // sits at the top code on an idle branch is counted once.
-      assign lane_diagonal_entered[lane] = lane_diagonal_clamp[lane]
-                                         & (lane_diagonal_data[16 * lane] ? ~&old_code : |old_code);
+      // Count a new code at a bound that the old code did not hold. The lane's
+      // clamp flag is not used, because a value rounded exactly onto 0xFFFF or
+      // 0x0000 enters the bound without a clamp.
+      assign lane_diagonal_entered[lane] = (&lane_diagonal_data[16 * lane +: 16] & ~&old_code)
+                                         | (~|lane_diagonal_data[16 * lane +: 16] & |old_code);
 
       assign lane_diagonal_valid[lane] = lane_out_valid[lane] && lane_kind == 3'(KIND_DIAGONAL);
       assign lane_diagonal_data[16 * lane +: 16] = lane_out_code[16 * lane +: 16];
-      assign lane_diagonal_clamp[lane] = lane_out_clamp[lane];
     end else begin : no_diagonal
       assign lane_diagonal_valid[lane] = 1'b0;
       assign lane_diagonal_data[16 * lane +: 16] = '0;
-      assign lane_diagonal_clamp[lane] = 1'b0;
       assign lane_diagonal_entered[lane] = 1'b0;
     end
   end
