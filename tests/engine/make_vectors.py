@@ -106,6 +106,34 @@ def bit15_steps(x, state, config):
     return found
 
 
+def diagonal_codes(x, h, state, config):
+    """New diagonal codes of a carrier, each with the clamp flag of code()."""
+    recorded = []
+    plain = arith.c_to_d
+
+    def recording(value):
+        result = plain(value)
+        recorded.append(result)
+        return result
+
+    arith.c_to_d = recording
+    try:
+        arith.carrier(x, h, state, config)
+    finally:
+        arith.c_to_d = plain
+    return recorded[:4]
+
+
+def top_entries(x, h, state, config):
+    """Diagonals that round onto the top code without a clamp, and those that stay there."""
+    rounded = 0
+    held = 0
+    for old, (code, clamped) in zip(state["d"], diagonal_codes(x, h, state, config)):
+        rounded += int(code == 0xFFFF and not clamped and old != 0xFFFF)
+        held += int(code == 0xFFFF and old == 0xFFFF)
+    return rounded, held
+
+
 def config_words(lambda_code, weight_min, out_shift):
     lam = arith.clamp_lambda(lambda_code)
     inv = ((1 << 30) // lam) >> 1
@@ -289,6 +317,10 @@ def main():
                      [(0, 0)] * 4, h_random))
     directed.append(("diagonal stays at the top", 24576, 0, 11, {"u": zero_u, "d": [0xFFFF] * 4},
                      [(0, 0)] * 4, h_random))
+    directed.append(("diagonal rounds onto the top", 0x7EB8, 0, 11, {"u": zero_u, "d": [0xFFEB] * 4},
+                     [(0, 0)] * 4, h_random))
+    directed.append(("diagonal rounds onto the top beside one held there", 0x7EB8, 0, 11,
+                     {"u": zero_u, "d": [0xFFFF, 0xFFEB, 0xFFD7, 0xFFEB]}, [(0, 0)] * 4, h_random))
     weight_h = [(3, 3), (0, 0), (0, 0), (0, 0)]
     for name, code in (("weight carry", (58 << 10) | 796), ("weight carry at the top", (59 << 10) | 796)):
         state = {"u": zero_u, "d": [code, 0x9000, 0x9000, 0x9000]}
@@ -328,6 +360,11 @@ def main():
 
     for name, lambda_code, weight_min, out_shift, state, x, h in directed:
         config_id, config = writer.add_config(lambda_code, weight_min, out_shift)
+        if name.startswith("diagonal rounds onto the top"):
+            entered, _ = top_entries(x, h, state, config)
+            print(f"vectors: {name}: {entered} diagonals rounded onto the top code")
+            if entered == 0:
+                sys.exit(f"vectors: {name} does not round a diagonal onto the top code")
         if writer.carrier(config_id, config, 0, state, x, h, load=True) is None:
             print(f"vectors: {name} rejected by the model")
             continue
@@ -338,6 +375,26 @@ def main():
             for probe in (code, code + 1):
                 config_id, config = writer.add_config(lambda_code, probe & 0xFFFF, out_shift)
                 writer.carrier(config_id, config, 1, state, x, h, load=True)
+
+    # At 0x7EB8 an idle diagonal rises from 0xFFEB exactly onto 0xFFFF, with no
+    # clamp, and is counted then. The later updates clamp it and must not count.
+    print("vectors: idle chains rounding onto the top code")
+    rounded = 0
+    held = 0
+    for starts in ((0xFFAF, 0xFFC3), (0xFFD7, 0xFFEB)):
+        config_id, config = writer.add_config(0x7EB8, 0, 11)
+        states = [arith.initial_state(start) for start in starts]
+        h = [random_sample() for _ in range(4)]
+        for position in range(16):
+            slot = position % 2
+            entered, stayed = top_entries([(0, 0)] * 4, h, states[slot], config)
+            rounded += entered
+            held += stayed
+            states[slot] = writer.carrier(config_id, config, slot, states[slot], [(0, 0)] * 4, h,
+                                          load=position < 2, first=position == 0)
+    print(f"vectors: {rounded} diagonals rounded onto the top code, {held} diagonal updates at the top code")
+    if rounded != 16 or held == 0:
+        sys.exit("vectors: the idle chains do not round every diagonal onto the top code once")
 
     writer.write(Path(args.out))
     print(f"vectors: {len(writer.stimulus)} carriers, {len(writer.configs)} configurations, "
