@@ -101,6 +101,32 @@ def test_clamp_counts_entry():
     assert state["d"][:2] == [0xFFFF, 0xFFFF] and clamps == 0, f"{clamps} clamps at the bound"
 
 
+def test_clamp_counts_rounded_entry():
+    # at 0x7EB8 an idle diagonal of 0xFFEB rounds onto 0xFFFF without a clamp
+    config = arith.make_config(0x7EB8, 0, 11)
+    _, h = carrier_of(Stimulus(27, 30.0), 0, 0)
+    state = {"u": [(0, 0)] * 6, "d": [0xFFEB, 0xFFEB, 0xFFFF, 0x9000]}
+    flags = []
+    plain = arith.c_to_d
+
+    def recording(value):
+        result = plain(value)
+        flags.append(result)
+        return result
+
+    arith.c_to_d = recording
+    try:
+        state, _, _, clamps, _ = arith.carrier([(0, 0)] * 4, h, state, config)
+    finally:
+        arith.c_to_d = plain
+    assert flags[:2] == [(0xFFFF, False)] * 2, f"codes {flags[:4]}"
+    assert clamps == 2, f"{clamps} clamps, codes {state['d']}"
+
+    # the next update clamps both and counts neither
+    state, _, _, clamps, _ = arith.carrier([(0, 0)] * 4, h, state, config)
+    assert state["d"][:3] == [0xFFFF] * 3 and clamps == 0, f"{clamps} clamps at the bound"
+
+
 def test_factor_saturations():
     # h = (10, 10j) against an interferer 20 and 40 dB over the noise drives u_01 to about -5, which
     # fits, and with 46 dB on branch 1 to about -10 and +10, which saturate
