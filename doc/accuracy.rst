@@ -187,13 +187,13 @@ range, no operation overflows, and every output is a defined 14-bit carrier
 with its weight. The script fails a run where this does not hold.
 
 With x = 0, and on a dead branch, the diagonal grows by 1/lambda at each
-update, from 2^-12 to about 2^5.1 in 1,200 updates. At the default lambda
-it reaches the largest code after about 1,930 updates and stays there.
-``CLAMPS`` counts such a diagonal once, when it enters the top code, so a
-dead branch adds at most one count for each group. The test case
-``limits_zero_x`` reaches that clamp at lambda 0.758 and counts 16 entries.
-At lambda 0.75 it counted 858 clamped updates before the count was limited
-to entries.
+update, from 2^-12 to about 2^5.1 in 1,200 updates. In the model, at the
+default lambda with x = 0, it rounds exactly onto the largest code at the
+1,960th update and stays there. ``CLAMPS`` counts such a diagonal once, when
+it enters the top code, so a dead branch adds at most one count for each
+group. The test case ``limits_zero_x`` reaches that clamp at lambda 0.758
+and counts 16 entries. At lambda 0.75 it counted 858 clamped updates before
+the count was limited to entries.
 With x = 0 the combined carrier is zero, and with h = 0 h^H P h is zero, so
 that carrier leaves with zero carrier and zero weight. Both runs therefore
 show the error of an all-zero output, 0 dB.
@@ -283,8 +283,8 @@ run.
      - 20.00
      - 0.73
 
-The two dead diagonals reach the top code after about 1,930 updates and are
-counted once each. The rule that counted every clamped update would have
+The two dead diagonals are clamped to the top code at the 1,950th update and
+are counted once each. The rule that counted every clamped update would have
 counted about 2,100 in each run. With 46 dB on branch 1, 26 dB above branch
 0, u_01 needs about -9.9 and saturates at -8, and the loss of 0.73 dB exceeds
 the 0.5 dB of the specification. This is a listed miss of this release.

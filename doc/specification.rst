@@ -104,9 +104,9 @@ reference model and the RTL agree bit for bit.
        dropped. When the rounding carries out of M, M is 0 and E is one
        higher. The clamps apply to the rounded value. Below the smallest
        code, or not positive, gives 0x0000, and above the largest gives
-       0xFFFF. For a diagonal a clamp is counted in ``CLAMPS`` when the
-       code enters its bound, when the old code was not already at that
-       bound. For the weight it is not counted.
+       0xFFFF. A new diagonal code at a bound that the old code did not
+       hold counts once in ``CLAMPS``, whether it was clamped or rounded
+       onto that bound. The weight is not counted.
 
 The sequence of operations for one carrier is the function ``carrier`` in
 ``model/ccic_arith.py``; it names each intermediate value as above.
