@@ -288,8 +288,9 @@ asks, so a set committed while the core is in reset is the first set that
 the core takes.
 
 ``STATUS``, ``ERRORS``, ``CLAMPS`` and ``UCLAMPS`` show the core's figures
-with a delay of at most 16 cycles of ``ring_clk``. While the core is in reset
-they read 0. For up to 20 cycles of ``ring_clk`` after ``ring_rst_n`` rises
+with a delay of at most 16 cycles of ``ring_clk``. They read 0 from at most
+three cycles of ``ring_clk`` after ``rst_n`` falls until the core's first
+figures after its reset arrive. For up to 20 cycles of ``ring_clk`` after ``ring_rst_n`` rises
 they may still show the figures of when it fell.
 
 The upper bound of lambda is the highest ``LAMBDA`` at which one update with
