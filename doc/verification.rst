@@ -286,6 +286,64 @@ the sign-off's gate-level check passes 24 of 24 runs, the four cold starts
 of each netlist among them; on close-1's netlists all four cold starts had
 failed.
 
+Crossings, configuration and reset timing
+-----------------------------------------
+
+The top-level testbench stays fixed, so the rules of the two crossings and
+of the configuration apply are held by unit tests (``make unit-test``) and
+by two short simulations of the whole block, all in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it holds
+   * - ``tests/unit/config_cdc_tb.sv``
+     - Every set taken is one that was committed, whole. After each core
+       reset the first set taken is the last one committed, for a commit
+       from 8 ring cycles before ``rst_n`` falls to 8 into the reset followed
+       by a second commit in the reset, and for a commit 0 to 11 ring cycles
+       before ``rst_n`` rises. A commit reaches the running core, and
+       ``COMMAND`` bit 0 falls, within 16 ring cycles of its data word, alone
+       or 3 to 11 ring cycles behind another (10 at most in simulation).
+       Ring and core resets in each cycle of a transfer.
+   * - ``tests/unit/status_cdc_tb.sv``
+     - Every figure on the ring side is one that the core held within the
+       last 16 ring cycles, through a core reset of 2,800 cycles, 48 core
+       resets of minimum length in each cycle of a handshake, and 12 ring
+       resets, after each of which the figures of its fall are allowed for
+       20 ring cycles. The test also passes at a limit of 8 ring cycles.
+   * - ``tests/unit/sequencer_config_tb.sv``
+     - ``ccic_sequencer`` with ``ccic_core_config``, the input stage, engine
+       and state bank modelled. An ``in_first`` carrier is processed with the
+       set and initial state of one set when another set lands during its
+       re-initialisation, and with one re-initialisation when four sets with
+       bit 1 land during it. A set without bit 1 still applies at the
+       ``in_first`` carrier, an ``in_first`` carrier with an index above 5616
+       takes one apply, and a core reset during a re-initialisation is
+       followed by the first set and then the pending one.
+   * - ``tests/resets/reset_edges.sh`` (``make reset-edges``)
+     - The whole block: the edges of the core-reset table on the Sequencer
+       page, and the set that the core applies first, after a reset with no
+       transfer open, after commits landing 0.5 to 8.5 ring cycles before
+       ``rst_n`` rises, and after a commit just before ``rst_n`` falls
+       followed by one during the reset.
+   * - ``tests/resets/latency.sh`` (``make latency``)
+     - The whole block, carriers at full rate, ``out_ready`` high: take wait
+       and take-to-leave latency within 600 cycles around one
+       re-initialisation, with a set landing during it, and with three
+       fetch misses ahead of the ``in_first`` carrier, and within 1,100
+       cycles behind two ``in_first`` carriers in a row that both
+       re-initialise (1,066 measured).
+
+The engine's unit test holds ``CLAMPS`` to the model on diagonals that round
+exactly onto 0xFFFF without a clamp, beside diagonals already there, and on
+diagonals that then stay at the top code for 88 updates, which must not
+count again. ``tests/model/test_model.py`` checks the same rule in the model.
+No case of the top-level testbench rounds a diagonal exactly onto a bound,
+so the bench does not reach this rule.
+
 Coverage and mutants
 --------------------
 
