@@ -288,9 +288,9 @@ asks, so a set committed while the core is in reset is the first set that
 the core takes.
 
 ``STATUS``, ``ERRORS``, ``CLAMPS`` and ``UCLAMPS`` show the core's figures
-with a delay of at most 16 cycles of ``ring_clk``. They read 0 from at most
-three cycles of ``ring_clk`` after ``rst_n`` falls until the core's first
-figures after its reset arrive. For up to 20 cycles of ``ring_clk`` after ``ring_rst_n`` rises
+with a delay of at most 16 cycles of ``ring_clk``. While ``ring_clk`` runs,
+they read 0 from at most four cycles of ``ring_clk`` after ``rst_n`` falls
+until the core's first figures after its reset arrive. For up to 20 cycles of ``ring_clk`` after ``ring_rst_n`` rises
 they may still show the figures of when it fell.
 
 The upper bound of lambda is the highest ``LAMBDA`` at which one update with
@@ -341,7 +341,10 @@ Resets
 Both resets are sampled on their own clock, through a two-stage synchroniser,
 so their assertion and release both take effect on clock edges. While
 ``test_mode`` is high the synchronisers are bypassed, and each reset pin
-clears the port flip-flops on the next rising edge of its clock.
+clears the port flip-flops on the next rising edge of its clock. Each pin is
+also read on the other clock, through a two-flop synchroniser that
+``test_mode`` does not bypass: ``ring_rst_n`` on ``clk`` by the configuration
+crossing, and ``rst_n`` on ``ring_clk`` by the status registers.
 
 .. list-table::
    :header-rows: 1

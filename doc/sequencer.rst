@@ -322,9 +322,12 @@ rest covers what the resets must let settle across the crossings:
 
 - ``rst_n`` clears the input, output and sequencer state, the core's
   configuration copy (back to the register reset values) and both counters.
-  The core side of the status crossing then waits 15 cycles after the reset
-  before it sends a new snapshot, so a request cut by the reset is taken or
-  dropped by the ring side before the snapshot changes.
+  The ring side of the status crossing reads the ``rst_n`` pin through a
+  synchroniser of its own. It shows the reset figures while it sees the pin
+  low, and takes no snapshot until three ``ring_clk`` cycles after it sees the
+  pin high, so a request cut by the reset is dropped. The core side waits 31
+  cycles after the reset before it sends a new snapshot, so the first one
+  lands after that time.
 - ``ring_rst_n`` clears the ring node, its registers, the committed set and
   the ring side of both crossings. No configuration transfer starts while it
   is low, so a request cut by the reset has been taken by the core (within 3
@@ -335,7 +338,7 @@ rest covers what the resets must let settle across the crossings:
 Checks
 ------
 
-The sequencer carries four assertions, active in simulation:
+The sequencer carries five assertions, active in simulation:
 
 - no carrier issues for a group while a busy register last issued that group
   (by group identity, so it also catches a group refetched into another
@@ -345,4 +348,5 @@ The sequencer carries four assertions, active in simulation:
   cycle,
 - a load arrives only at a register that waits for one,
 - no write-back or fetch is carried out on a busy register or on the register
-  of a valid head carrier.
+  of a valid head carrier,
+- no head carrier sees a second configuration apply before it issues.

@@ -77,7 +77,9 @@ module ccic_config_cdc
     end
   end
 
-  assign transfer_busy = send_pending | request | acknowledge_synced;
+  // Count the core's own ask as busy too: a request dropped after a core reset closes before
+  // the ring side starts the set again, and bit 0 of COMMAND must not fall in that cycle
+  assign transfer_busy = send_pending | request | acknowledge_synced | want_synced;
 
   // Hold the payload from request to acknowledge; a ring reset leaves it alone
   ccic_clock_gate u_payload_gate (

@@ -35,8 +35,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and the eight chains are inserted after global placement; the RTL ties scan_out low."
 
-# Reset pins, each sampled by the two-flop synchroniser of its own domain. In
-# shift the pins are held inactive and the synchronisers are bypassed.
+# Reset pins, each sampled by a two-flop synchroniser in every domain that
+# reads it: its own, and the other clock's for the crossings (ring_rst_n on
+# clk, rst_n on ring_clk). In shift the pins are held inactive and the
+# synchronisers of their own domains are bypassed.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]

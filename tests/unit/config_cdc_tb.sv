@@ -96,6 +96,30 @@ module config_cdc_tb;
     end
   end
 
+  // COMMAND bit 0 must stay high from each commit until the core has taken that set
+  bit          outstanding = 1'b0;
+  logic [51:0] outstanding_set;
+  int          busy_holes = 0;
+
+  always @(posedge clk) begin
+    if (set_valid && set_data[51:0] == outstanding_set) begin
+      outstanding = 1'b0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (!ring_logic_rst_n) begin
+      outstanding = 1'b0;
+    end else if (outstanding && !transfer_busy) begin
+      busy_holes++;
+      if (busy_holes <= 5) begin
+        $display("config_cdc_tb: FAIL at %0t: COMMAND bit 0 low before the core took set %h", $realtime,
+                 outstanding_set);
+      end
+      failures++;
+    end
+  end
+
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       $display("config_cdc_tb: FAIL %s", what);
@@ -125,6 +149,8 @@ module config_cdc_tb;
     commit = 1'b1;
     commit_reinit = reinit;
     @(posedge ring_clk);
+    outstanding = 1'b1;
+    outstanding_set = {lambda, diag, 16'h1111, 5'd7};
     #1;
     commit = 1'b0;
   endtask
