@@ -1318,3 +1318,129 @@ The proof of U1 and the simulation of U6 ran on the RTL alone. The cell
 counts of m1, m2 and m3, their timing and the netlist checks named above
 were not run for this review. The trials were run afterwards (run record
 *Area recovery*), and rows U2, U4, U5, U9 and U12 carry what followed.
+
+Review of the repairs of the crossings, the apply rule and CLAMPS
+-----------------------------------------------------------------
+
+Four RTL repairs after release 1.1 were reviewed on commit 7d5d99f with the
+engine change of 9f8a05b: the configuration crossing drops the requests
+that the core sees in its first seven cycles after a reset, the status
+crossing reads the ``rst_n`` pin on ``ring_clk`` and shows the reset figures
+while it is seen low, the sequencer gives a head carrier one apply at most,
+and ``CLAMPS`` counts a new code at a bound that the old code did not hold.
+The crossings were simulated with random resets of 8 to 13 ``clk`` cycles, a
+drifting ``ring_clk`` and a synchroniser whose first flop sometimes resolves
+a cycle late (2,000 to 6,000 iterations each, outside the project). The
+sequencer and the engine were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``COMMAND`` bit 0 fell for one ``ring_clk`` cycle before the core had
+       taken the set: after a core reset the dropped request closes, and in
+       the cycle in which the ring side starts the set again neither
+       ``send_pending`` nor ``request`` nor the acknowledge was high (547 to
+       552 holes in 2,000 iterations).
+     - medium
+     - ``want_synced`` counts as busy (e73939c); none in 6,000 iterations
+     - ``config_cdc_tb`` checks bit 0 in every ring cycle from each commit
+       to its take (23 failures before the fix)
+   * - V2
+     - First set after a core reset. A request that rose before the core's
+       logic left its reset reaches ``request_synced`` within 3 edges, inside
+       the window. A request first seen in the window's last cycle is
+       dropped and sent again, one seen a cycle later is taken. The payload
+       changes only at a start, after the core has seen the request fall,
+       so it is never taken torn, and ``want`` stays high until a take, so
+       the set is never lost. No set older than the last commit landing half
+       a ring cycle before ``rst_n`` rose was taken in 6,000 iterations
+       (2 in 2,000 before the repair).
+     - none
+     -
+     - ``config_cdc_tb``, ``make reset-edges``
+   * - V3
+     - The status registers cleared up to four ``ring_clk`` cycles after
+       ``rst_n`` fell (150.8 ns) with a late-resolving first flop, where the
+       interface page said three.
+     - low
+     - page says four
+     - the random simulation
+   * - V4
+     - No pre-reset figures after the ring side has seen a core reset. An
+       8-cycle ``rst_n`` pulse always gets one clean low sample on
+       ``ring_clk``. A request cut by the reset is gone on the ring side by
+       about 211 ns after the fall, and the first take is possible after
+       348 ns. The first snapshot after the reset comes after the three
+       settle cycles (about 430 ns against at most 300 ns). 0 stale reads in
+       2,000 resets; after a ring reset, fresh figures within 10 ring cycles
+       against the page's 20.
+     - none
+     -
+     - ``status_cdc_tb``
+   * - V5
+     - With ``ring_clk`` stopped for a whole core reset the ring side never
+       sees the pulse and shows the pre-reset figures until the first take
+       after the clock restarts, 2 or 3 edges later. A read whose header
+       arrives on the first edge after the restart can return them (argued,
+       not simulated).
+     - low
+     - page: the status registers clear while ``ring_clk`` runs
+     - open, no test
+   * - V6
+     - Pages and the sign-off comment said that each reset pin is sampled
+       only on its own clock and that test mode bypasses the synchronisers.
+       ``u_core_reset_seen`` and ``u_ring_reset_seen`` read the other
+       domain's pin and have no bypass. The crossing entry ``from = ["rst_n",
+       "ring_rst_n"]`` matches the new synchroniser by its source. The
+       sequencer page still gave the status crossing's 15 cycles.
+     - low
+     - pages and comment corrected
+     - the sign-off's ``crossings`` check of the run after the repair
+   * - V7
+     - ``lane_diagonal_entered`` reduces all 16 bits of the final code, after
+       the rounding and the exponent step, where the earlier term used the
+       earlier clamp flag. The path into ``clamp_flag`` may come close to the
+       lane's third-stage budget. A unit synthesis without wires gave 7.19 ns
+       into ``clamp_flag`` against 6.68 ns before (ss, 4.96 ns of slack).
+     - low
+     - measure on the layout; if tight, form the bound flags in the lane
+     - the run after the repair
+   * - V8
+     - ``CLAMPS`` against the model: a clamp to 0 from a nonzero code counts,
+       moves between the two bounds count, and a code of exactly 0x0000
+       without a clamp counts in both. No vector exercises a rounding onto
+       0x0000 or a move between the bounds.
+     - low
+     - directed vectors for those moves
+     - open; the engine test covers the top bound only
+   * - V9
+     - ``head_applied``: ``apply`` and ``pop`` never fall in one cycle, an
+       ``in_first`` carrier with an index above 5616 takes one apply, a core
+       reset in FLUSH or INIT clears the flag with the input stage, the first
+       set after a reset applies in ``ccic_core_config`` before the input
+       stage is enabled, a carrier held by credit after its apply issues,
+       and ``engine_empty`` does not depend on ``out_ready``, so no apply
+       deadlocks.
+     - none
+     -
+     - ``sequencer_config_tb``, ``make latency``
+   * - V10
+     - The new flops reset synchronously, so scan bypasses their resets in
+       shift, and ``shift.sdc`` holds ``rst_n`` at 1. The two flops of
+       ``u_core_reset_seen`` join chain 7, and the placement stage keeps a
+       first synchroniser stage off a chain's end.
+     - none
+     -
+     - the sign-off's ``crossings`` check and ``scan_shift`` of the run after
+       the repair
+
+Not checked in this review: a ring reset in the core's seven-cycle window,
+a stop of ``clk`` and ``test_mode`` were argued and not simulated; no proof
+that a pending set is never stranded was written.
