@@ -62,6 +62,22 @@ module status_cdc_tb;
     .ring_status(ring_status)
   );
 
+  // A second crossing whose view of the core reset the test drives itself, to time the
+  // ring side's settle cycles against a core side that keeps sending
+  logic    forced_up = 1'b1;
+  status_t settle_status;
+
+  ccic_status_cdc settle_dut (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (1'b0),
+    .core_status(core_status),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_logic_rst_n),
+    .core_up    (forced_up),
+    .ring_status(settle_status)
+  );
+
   // Model the core's figures: cleared by the core reset, changing every 37 cycles
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -134,6 +150,31 @@ module status_cdc_tb;
 
     $display("status_cdc_tb: figures follow the core");
     repeat (400) @(posedge ring_clk);
+
+    $display("status_cdc_tb: no snapshot is taken in the three ring cycles after the core is seen up");
+    for (int offset = 0; offset < 24; offset++) begin
+      repeat (20 + offset % 8) @(negedge ring_clk);
+      repeat (offset / 8) @(posedge clk);
+      @(negedge ring_clk);
+      forced_up = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      forced_up = 1'b1;
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge ring_clk);
+        #1;
+        if (settle_status != '0) begin
+          $display("status_cdc_tb: FAIL offset %0d: snapshot %h taken on ring edge %0d after the core is seen up",
+                   offset, settle_status, edge_count);
+          failures++;
+        end
+      end
+    end
+    repeat (20) @(posedge ring_clk);
+    #1;
+    if (settle_status != ring_status) begin
+      $display("status_cdc_tb: FAIL the second crossing shows %h, the first %h", settle_status, ring_status);
+      failures++;
+    end
 
     $display("status_cdc_tb: a long core reset shows the reset figures");
     core_reset(2800);
