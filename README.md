@@ -250,8 +250,11 @@ The test command, which CI runs on a clean checkout:
 
 It checks that the committed cases match the model, runs the model's
 self-checks, the engine's unit test, the lane proof against release 1.0's
-lane (`make lane-proof`, SymbiYosys) and the unit tests of the ring node and
-the configuration crossing, checks that the two kits' design files differ
+lane (`make lane-proof`, SymbiYosys), the unit tests of the ring node, the
+configuration and status crossings and the sequencer with the core
+configuration, two short simulations of the whole block that time the core
+reset and the carrier latency around re-initialisations (`make
+reset-edges`, `make latency`), checks that the two kits' design files differ
 only under `rtl/KIT` and `constraints/KIT` (`scripts/check_kit_files.py`),
 runs `signoff run --only lock,design,bench,coverage,mutants` on `ccic` and
 `--only lock,design,bench` on `ccic_ihp`, sweeps the cold starts of the four
@@ -341,7 +344,8 @@ Other targets:
 | `make ihp-timing` | setup and hold of the IHP netlist at slow and fast, both modes, without wires |
 | `make cells-by-unit`, `make cell-breakdown` | cells by unit from hierarchical synthesis; placed cells by origin |
 | `make cases` | the test cases from the model |
-| `make engine-test`, `make unit-test` | the engine's bit-exact unit test; the unit tests of the ring node and the configuration crossing (both in CI) |
+| `make engine-test`, `make unit-test` | the engine's bit-exact unit test; the unit tests of the ring node, the two crossings and the sequencer with the core configuration (both in CI) |
+| `make reset-edges`, `make latency` | the whole block's core-reset timing and first set after a reset; take wait and latency around re-initialisations (both in CI) |
 | `make cold-start-sweep` | the cold starts of the four reset runs over 200 start states each (in CI) |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
@@ -368,7 +372,7 @@ and rumur for `make model`.
 | `flow/` | the stages after synthesis, the pin order and the generated pin table, the make rules |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact model, stimulus, case writer, slot-table generator, accuracy runs, Murphi models |
-| `tests/` | cases written by the model, the engine and unit tests, the cold-start sweep, the model's self-checks, the mutant arguments |
+| `tests/` | cases written by the model, the engine and unit tests, the whole-block reset and latency tests, the cold-start sweep, the model's self-checks, the mutant arguments |
 | `scripts/` | the project's own checks and report scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `designs/` | the design files that sign-off reads |
