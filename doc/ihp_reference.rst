@@ -401,7 +401,7 @@ the test or the equivalence argument for each:
   ``i >= int'(top)`` in ``u_engine.lanes[2].lane_unit.out_step``, which the
   engine unit test's directed carriers and ``make lane-proof`` catch but the
   bench does not;
-* ``rtl/ccic_engine.sv`` line 226, the register-kind compare of the lane
+* ``rtl/ccic_engine.sv`` line 229, the register-kind compare of the lane
   tag stuck at 1 in ``u_engine.register_file[8].write``.
 
 The first, second and fourth are argued equivalent there, the second and

@@ -410,7 +410,7 @@ and two are equivalent, like the fourth survivor.
   mutant was drawn as a survivor. A copy of the RTL with bit 6 stuck passes
   every run but the cold start of the ``ring`` run, which failed on the RTL
   as well before commit ee73d5a.
-- ``ccic_engine.sv`` line 226, the kind term of register 8's write enable
+- ``ccic_engine.sv`` line 229, the kind term of register 8's write enable
   stuck at 1, is equivalent on the slot table. Register 8 is written by lane
   1 alone, and every valid entry of lane 1 with destination 8 is of kind
   ``KIND_REGISTER``. Its diagonal results (rows 5, 10, 11, 19, 24 and 25) go
@@ -423,6 +423,15 @@ and two are equivalent, like the fourth survivor.
   A copy of the RTL with the term stuck for register 8 passes every run but
   the cold start of the ``ring`` run (a run made before commit ee73d5a). Run the script again whenever the slot
   table is generated again.
+- ``ccic_status_cdc.sv`` line 81, bit 0 of ``core_settle`` stuck at 1, lets
+  the ring side take a snapshot one or two ``ring_clk`` cycles after it sees
+  the core leave its reset, instead of three. Within the minimum length of
+  ``rst_n`` a request cut by the reset has fallen on the ring side about
+  50 ns before the mutant could take it (design review, V4), and the core
+  side sends its first new snapshot 31 cycles after the reset, so no port
+  shows the change. ``tests/unit/status_cdc_tb.sv`` drives the ring side's
+  view of the core reset itself, at 24 phases of a running handshake, and
+  fails 9 times on a copy with the bit stuck. The bench cannot reach it.
 - ``ccic_state_regs.sv`` line 72: bit 4 of the constant offset of part 1 of
   the direct state word inverted, so that the part reads the upper half of u
   pair 1 and the lower half of u pair 2. A view takes a part from the direct
