@@ -426,8 +426,10 @@ and two are equivalent, like the fourth survivor.
 - ``ccic_status_cdc.sv`` line 81, bit 0 of ``core_settle`` stuck at 1, lets
   the ring side take a snapshot one or two ``ring_clk`` cycles after it sees
   the core leave its reset, instead of three. Within the minimum length of
-  ``rst_n`` a request cut by the reset has fallen on the ring side about
-  50 ns before the mutant could take it (design review, V4), and the core
+  ``rst_n`` a request cut by the reset has fallen on the ring side by about
+  211 ns after the fall of ``rst_n``, and the mutant's earliest take is two
+  ring cycles before the 348 ns of the RTL, at about 248 ns (design review,
+  V4). The core
   side sends its first new snapshot 31 cycles after the reset, so no port
   shows the change. ``tests/unit/status_cdc_tb.sv`` drives the ring side's
   view of the core reset itself, at 24 phases of a running handshake, and
