@@ -730,3 +730,14 @@ standard-cell area as placed.
      - 0 markers
      - 0.884 (51.98% util.)
      - :doc:`area-recovery`
+   * - r9
+     - e73939c (repaired crossings, apply rule and CLAMPS)
+     - ``make signoff THREADS=8`` on a clean clone, stopped by the session's end in the first ECO round
+     - 80,206 (76,518)
+     - -0.006
+     - -0.01
+     - +0.073
+     - 0
+     - 0 markers
+     -
+     - :doc:`repair-1`

@@ -1,0 +1,114 @@
+Repair of the crossings, the apply rule and CLAMPS
+==================================================
+
+Four faults of release 1.1 were seen at the ports of the RTL of both kits.
+Two of them gave wrong carrier data. They were repaired in one change of
+the RTL, on top of the registered clock-gate enables of 77b43d1, and laid
+out once by run r9. Each repair has a test of the project's own that fails
+on the RTL before it and passes after it. The top-level testbench is
+unchanged.
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Repair
+     - Test, before and after
+   * - A set that lands while an ``in_first`` carrier re-initialises was
+       applied to that same carrier (its ``OUT_SHIFT`` on a state
+       initialised from the set before), and sets that kept landing
+       restarted the re-initialisation every time
+     - ``ccic_sequencer`` marks a head carrier that has had its apply and
+       holds it for no further set until it issues (457bf39)
+     - ``sequencer_config_tb``: 13 checks fail, then all pass. ``make
+       latency``: 979 and 1,024 cycles around a re-initialisation with a
+       set landing during it, then 517 and 562
+   * - The first set after a core reset was an older set, taken from a
+       request that the reset cut or that started during the reset
+     - ``ccic_config_cdc`` acknowledges without taking every request that
+       the core sees in its first seven cycles after its reset, and the
+       ring side answers ``want`` with the committed set as it then stands
+       (9e143c7). ``want_synced`` counts as busy, so ``COMMAND`` bit 0 does
+       not fall while the set is sent again (e73939c, design review V1)
+     - ``config_cdc_tb``: 9 of 16 commit offsets take the older set, then
+       none; bit 0 low before the take in 23 ring cycles, then none.
+       ``make reset-edges``: ``OUT_SHIFT`` 7 taken instead of 8, then 8
+   * - ``STATUS`` and the counters kept their figures of before a core reset
+       for as long as ``rst_n`` was held
+     - ``u_core_reset_seen`` synchronises the ``rst_n`` pin onto
+       ``ring_clk``. The ring side shows the reset figures while it sees the
+       pin low and takes no snapshot until three ring cycles after it sees
+       it high. The core side waits 31 cycles before its first snapshot
+       (9e143c7)
+     - ``status_cdc_tb``: 683 ring cycles show a figure older than 16 ring
+       cycles, then none (the test also passes at 8)
+   * - ``CLAMPS`` never counted a diagonal that rounded exactly onto 0xFFFF
+     - ``ccic_engine`` counts a new code at 0x0000 or 0xFFFF that the old
+       code did not hold, clamped or rounded; the model's ``carrier()`` has
+       the same rule (9f8a05b)
+     - engine test: 6 carriers with ``CLAMPS`` 0 against 4 or 2, then
+       passes; model test ``test_clamp_counts_rounded_entry``
+
+``make cases`` wrote every case file again with the repaired model, and
+none changed: no case rounds a diagonal exactly onto a bound. The
+accuracy page's figures were rerun with the repaired model and are
+unchanged. No ECO script or metal patch of an earlier layout exists, so
+none is kept for this change.
+
+Run r9
+------
+
+r9 is ``make signoff THREADS=8 VIEW_RUN=r9 SIGNOFF_RECORD=--record`` on a
+clean clone of e73939c with an empty build folder, started at 19:59. A first
+start on e4b79cb was stopped during placement when the review found V1,
+since its fix changes the netlist. CI (``.ci/run`` on a clean clone of
+1a224ee, whose RTL is e73939c's) shared the machine with r9's global
+routing for 15 minutes. r9 was stopped in its first ECO round at the end of the session, so it
+has no final database and no sign-off verdict.
+
+Synthesis gave 80,206 cells, with 76,518 logic cells (8,259 flip-flops),
+3,678 buffers and 2 ties (trial c2 on 4d3372a: 80,336, 76,634 and 8,250).
+
+.. list-table:: Stage by stage at ss (setup) and ff (hold), run r9
+   :header-rows: 1
+
+   * - Point
+     - r9 (e73939c)
+   * - Repair, ideal clocks
+     - +0.101 ns, hold +0.062 ns
+   * - After the tree and its repair
+     - +0.066 ns, hold +0.062 ns
+   * - End of global routing
+     - +0.045 ns, hold +0.076 ns, 0 congested edges
+   * - Detailed routing
+     - 0 router markers
+   * - Extracted, before the ECO
+     - -0.006 ns (2 endpoints), hold +0.073 ns
+   * - First ECO round, before its route
+     - +0.085 ns, hold +0.073 ns
+
+Trial c2 (4d3372a, the registered enables alone) ended at +0.105 ns and
+hold +0.071 ns on its final database (``runs/area-recovery.rst``).
+
+The worst paths before the ECO run from ``issue_slot_copies`` into the first
+stage of lanes 1 and 3, as in c2. Stage times: placement 1,680 s, repair
+955 s, tree 590 s, global routing 3,122 s, detailed routing 4,287 s. The
+first ECO round resized or added 108 cells and had 358 nets to route again.
+Their route stopped on a pin without access point (``DRT-1231``), and the
+round fell back to routing all 103,219 signal nets on their guides, as in
+c2 (4,585 s there for the whole round).
+
+The new ``CLAMPS`` compare (design review V7) was timed on r9's repaired
+placement at ss with placement estimates and ideal clocks: the worst path
+into ``clamp_flag`` has +0.422 ns (into ``clamp_flag[3]``, from lane 3's
+second-stage shift through the code's bound test), against the stage's
+worst +0.101 ns, so it does not set the clock. It was not timed on an
+extracted database.
+
+Not done: the rest of r9 (second ECO round, final database, views, the
+sign-off of both builds and the own scripts). The same command is to run
+again on a clean clone of the head, alone, at the start of a session.

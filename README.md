@@ -20,33 +20,42 @@ left out of the picture.
 
 ## Status
 
-**Release 1.1 (run r6, commit c22a916) is the signed-off release.**
-Release 1.2, the recovery of area and power, has not been made. Three
-mappings of the whole block that give fewer cells (64,469, 53,004 and
-58,710 against 80,272) each miss setup at ss by 2.0 to 3.1 ns after
-placement and repair in the released outline, in every arithmetic unit
-(trials m1 to m3, `runs/area-recovery.rst`; engine page, Mapping), so the
-block keeps the area script and the cell count stays open. The commits
-after c22a916 register the engine's clock-gate enables a cycle ahead
-(77b43d1, design review H1), with a proof that they equal the earlier
-enables in every cycle (`make enable-proof`), hold the released outline in
-the floorplan check, and record the trials, the measurement of release 1.1
-(run r8) and the reviews of release 1.1 and of the changes (design review,
-rows H1 to H5 and U1 to U12). Trial c2 ran the stages of
-4d3372a at 8 threads on a clean clone to the final database: setup
-+0.105 ns at ss and hold +0.071 ns at ff on the stage's own extraction
-(release 1.1 rebuilt as run r8: +0.128 and +0.061 ns), and release 1.1's
-worst path, the enable into lane 3's first-stage gate copies, reads
-+5.24 ns (r6's sign-off: +0.129 ns). Its power at ss on the workload is
-133.5 mW against r8's 133.9 mW (clock network 17.6, registers 12.3, logic
-37.9 and SRAMs 66.1 mW in r8, the last an estimate), and `make
-netlist-match` against the IHP reference of 4d3372a passes on all 11,254
-outputs. No `make signoff` has run on a commit after c22a916, so every
-figure of the tables below is still r6's. Release 1.2 is to be release
-1.1's mapping with these changes, made by one untouched `make signoff
-THREADS=8` on a clean checkout of its commit. Its first ECO round will
-route every net again, as c2's did after a pin lost its access
-(`DRT-1231`), which took c2 4,585 s against 2,167 s in r8.
+**Release 1.1 (run r6, commit c22a916) is the signed-off release. main's
+head is not signed off.**
+
+The commits after c22a916 change the netlist twice. 77b43d1 registers the
+engine's clock-gate enables a cycle ahead (design review H1), with a proof
+that they equal the earlier enables in every cycle (`make enable-proof`).
+9e143c7 to e73939c repair four faults of release 1.1 that were seen at the
+ports (`runs/repair-1.rst`):
+
+- a set that lands while an `in_first` carrier re-initialises no longer
+  applies to that same carrier, and sets that keep landing no longer
+  restart the re-initialisation (a head carrier takes one apply at most);
+- the first set that the core takes after its reset is the last one
+  committed, not one from a request that the reset cut;
+- `STATUS`, `ERRORS`, `CLAMPS` and `UCLAMPS` read the reset figures while
+  the core is in reset;
+- `CLAMPS` counts a diagonal that rounds exactly onto a bound of the code.
+
+Each repair has a unit or whole-block test that fails on the RTL before it
+and passes after it (`doc/verification.rst`, Crossings, configuration and
+reset timing). On e73939c's RTL the sign-off's bench, coverage and mutants
+checks pass (16 of 16 bench items, five survivors argued or caught by a
+unit test), and so do the cold-start sweep and CI.
+
+Run r9, one untouched `make signoff THREADS=8 VIEW_RUN=r9
+SIGNOFF_RECORD=--record` on a clean clone of e73939c, did not finish in
+this session: its stages reached the first ECO round, whose route of the
+changed nets stopped on a pin without access (`DRT-1231`) and fell back to
+routing every net again, so no sign-off verdict exists for the repaired
+RTL. Its figures up to that point are in `runs/repair-1.rst` (Run r9):
+80,206 cells synthesized, setup +0.066 ns after the tree, +0.045 ns at the
+end of global routing with no congested edge, 0 router markers after
+detailed routing, and -0.006 ns extracted before the ECO. The next step is
+the same command on a clean clone of this head, alone on the machine
+(about 6 hours with the full reroute); then the tables below, the IHP
+reference page and `runs/signoff.csv` are to be renewed from it.
 
 To rebuild release 1.1, check out c22a916 in a clean clone with an empty
 build folder and run `make signoff THREADS=8`. Run r8 rebuilt its stages so
@@ -169,6 +178,13 @@ Closed:
   `limits_zero_x` measured on the model (H4); the power split of release
   1.1 (H5, run r8). Three mappings for fewer cells were placed and
   measured (H2), and none is taken.
+- The repairs of the configuration and status crossings, the apply rule
+  and `CLAMPS` (`runs/repair-1.rst`), each with a test that fails before
+  it, and the review of them (design review, V1 to V10; V1 found a
+  one-cycle low of `COMMAND` bit 0, repaired in e73939c). The interface
+  page states the carrier wait (600 cycles of `clk`, a re-initialisation
+  included), the status delay (16 ring cycles), the commit time (16 ring
+  cycles) and the core-reset timing, each held by a test.
 - Constraints by mode for both kits, synthesis for both kits (the IHP
   reference without ABC's buffers, `doc/ihp_reference.rst`), and the team's
   stages from floorplan to GDS.
@@ -180,13 +196,22 @@ Closed:
 - `runs/signoff.csv` renewed from r6 with `--record`.
 - `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
   (30 passed).
-- CI time: `.ci/run` with an empty HOME on a clean checkout of 9e45ccb
-  passed in 11.7 minutes (b1de8e4: 11.4, b44759a: 26.0), within the aim of
-  20, since the landing checks place without the timing-driven mode
-  (below).
+- CI time: `.ci/run` with an empty HOME on a clean checkout of 1a224ee
+  passed in 15.2 minutes while run r9 routed beside it (9e45ccb, alone:
+  11.7), within the aim of 20, since the landing checks place without the
+  timing-driven mode (below).
 
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
+
+- The layout and sign-off of the repaired RTL: run r9 stopped in its first
+  ECO round when the session ended (Status). Release 1.1's figures below
+  are not those of main's head.
+- Review rows V5 (with `ring_clk` stopped through a whole core reset the
+  status registers keep the figures of before it until the clock runs
+  again; the interface page limits the statement to a running `ring_clk`)
+  and V8 (no engine vector rounds onto 0x0000 or moves between the two
+  bounds) have no test.
 
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
@@ -274,8 +299,9 @@ floorplan at 8 threads the placement stage takes 1,331 s with the mode,
 judge constraints, macros, supplies, scan chains and taps, and pass on
 both placements; the timing-driven placement itself is exercised only by
 `make signoff`. A run of `.ci/run` with an empty HOME on a clean checkout
-of 9e45ccb passed in 11.7 minutes (b1de8e4: 11.4; b44759a, with the timing-driven placement: 26.0), against the aim of
-20; the mutants of the bench and the cold-start sweep take most of it.
+of 1a224ee passed in 15.2 minutes beside run r9's global routing (9e45ccb,
+alone: 11.7; b44759a, with the timing-driven placement: 26.0), against the
+aim of 20; the mutants of the bench and the cold-start sweep take most of it.
 
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
@@ -383,10 +409,12 @@ The figures above come from run r6 (commit c22a916), release 1.1; release
 1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Commits after c22a916
 change documents, records, checks and report scripts, apart from b1de8e4,
 which adds the CI's placement switch to the placement stage, and 77b43d1,
-which registers the engine's clock-gate enables and so changes the
-netlist. main's head is therefore not the signed-off design: its stages
-ran only in trial c2 (figures in the Status section and
-`runs/area-recovery.rst`), and release 1.1 is rebuilt from c22a916. Run
+which registers the engine's clock-gate enables, and 9e143c7 to e73939c,
+which repair the crossings, the apply rule and `CLAMPS`; these change the
+netlist. main's head is therefore not the signed-off design: the stages of
+77b43d1 ran in trial c2 (`runs/area-recovery.rst`) and those of e73939c in
+run r9 up to its first ECO round (`runs/repair-1.rst`), and release 1.1 is
+rebuilt from c22a916. Run
 r7, `make signoff
 THREADS=8` on a clean clone of 449e1c3 (whose flow files are those of
 every later commit), rebuilt every stage into files equal byte for byte to
@@ -396,5 +424,5 @@ differ only in their date line, the GDS only in its records' dates, and
 the SDC and pin table only in the run's name. The session ended during
 r7's sign-off, so r7 has no verdict of its own; the sign-off reads those
 files, and r6's verdict is that of their content.
-`.ci/run` with an empty HOME on a clean checkout of 9e45ccb passed in 11.7
+`.ci/run` with an empty HOME on a clean checkout of 1a224ee passed in 15.2
 minutes.
