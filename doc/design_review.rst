@@ -1402,7 +1402,7 @@ sequencer and the engine were read.
        sequencer page still gave the status crossing's 15 cycles.
      - low
      - pages and comment corrected
-     - the sign-off's ``crossings`` check of the run after the repair
+     - the sign-off's ``crossings`` check, not yet run on the repaired RTL
    * - V7
      - ``lane_diagonal_entered`` reduces all 16 bits of the final code, after
        the rounding and the exponent step, where the earlier term used the
@@ -1410,8 +1410,9 @@ sequencer and the engine were read.
        lane's third-stage budget. A unit synthesis without wires gave 7.19 ns
        into ``clamp_flag`` against 6.68 ns before (ss, 4.96 ns of slack).
      - low
-     - measure on the layout; if tight, form the bound flags in the lane
-     - the run after the repair
+     - measured on run r9's repaired placement at ss: +0.422 ns into
+       ``clamp_flag[3]`` against the stage's worst +0.101 ns, so no change
+     - open on an extracted database (r9 stopped before it)
    * - V8
      - ``CLAMPS`` against the model: a clamp to 0 from a nonzero code counts,
        moves between the two bounds count, and a code of exactly 0x0000
@@ -1438,8 +1439,8 @@ sequencer and the engine were read.
        first synchroniser stage off a chain's end.
      - none
      -
-     - the sign-off's ``crossings`` check and ``scan_shift`` of the run after
-       the repair
+     - the sign-off's ``crossings`` check and ``scan_shift``, not yet run on
+       the repaired RTL
 
 Not checked in this review: a ring reset in the core's seven-cycle window,
 a stop of ``clk`` and ``test_mode`` were argued and not simulated; no proof
