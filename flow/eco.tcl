@@ -331,7 +331,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 proc route {tag} {
   global reports label
   file delete -force $reports/${label}_drc.rpt
-  detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] -or_seed 42 -verbose 1
+  # The router's messages are kept (and still printed) so that a stop on a
+  # pin without access point can name its pin
+  tee -variable ::route_log [list detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] -or_seed 42 -verbose 1]
   set markers 0
   if {[file exists $reports/${label}_drc.rpt]} {
     set file [open $reports/${label}_drc.rpt]
@@ -341,11 +343,57 @@ proc route {tag} {
   puts "eco: $tag, $markers router markers"
   return $markers
 }
-if {[catch {route "detailed routing of the changed nets"} message]} {
-  # An untouched net can lose its pin access beside a moved cell (DRT-1231):
-  # then every signal wire goes and all nets are routed again on the guides
-  # they have
+# An untouched net can lose its pin access beside a moved cell (DRT-1231,
+# which stops the router at its first such pin). The named pin's net loses
+# its wires too and the changed nets are routed again, up to eight times;
+# a pin that cannot be found in the database, a pin named twice or a ninth
+# stop sends every signal wire away, and all nets are routed again on the
+# guides they have (run r9's first round: 103,219 nets in about 75 minutes)
+set ::route_log ""
+set access_nets {}
+set routed 0
+for {set attempt 1} {$attempt <= 9} {incr attempt} {
+  if {![catch {route "detailed routing of the changed nets, attempt $attempt"} message]} {
+    set routed 1
+    break
+  }
   puts "eco: detailed routing of the changed nets stopped: $message"
+  if {$attempt == 9} break
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $::route_log -> pin]} {
+    puts "eco: the stop names no pin without access point"
+    break
+  }
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set term_name [string range $pin [expr {$slash + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "eco: no instance $inst_name in the database"
+    break
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco: pin $pin has no net in the database"
+    break
+  }
+  set net [$iterm getNet]
+  set net_name [$net getName]
+  if {$net_name in $access_nets} {
+    puts "eco: pin $pin of net $net_name still has no access point"
+    break
+  }
+  lappend access_nets $net_name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: pin $pin has no access point: wires of net $net_name removed"
+}
+puts "eco: [llength $access_nets] untouched nets routed again for pin access"
+if {!$routed} {
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
