@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof enable-proof unit-test cold-start-sweep model-test tree-antenna reset-edges latency clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof enable-proof unit-test cold-start-sweep model-test tree-antenna reset-edges latency stopped-ring clean
 
 all: ci
 
@@ -50,6 +50,11 @@ reset-edges:
 # (interface page, Carrier stream)
 latency:
 	sh tests/resets/latency.sh build/resets/latency
+
+# Status registers after a core reset with ring_clk stopped (interface page,
+# Registers)
+stopped-ring:
+	sh tests/resets/stopped_ring.sh build/resets/stopped_ring
 
 # Protocol models (outside CI)
 model:
@@ -170,7 +175,7 @@ early-ihp: build/ccic_ihp/synth.v
 # timing-driven mode (flow/place.tcl), and the setting reaches every
 # prerequisite of ci, so a later make signoff places again.
 ci: PLACE_TIMING_DRIVEN = 0
-ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof enable-proof unit-test reset-edges latency check-cases model-test check-kit-files
+ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof enable-proof unit-test reset-edges latency stopped-ring check-cases model-test check-kit-files
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -1387,12 +1387,16 @@ sequencer and the engine were read.
    * - V5
      - With ``ring_clk`` stopped for a whole core reset the ring side never
        sees the pulse and shows the pre-reset figures until the first take
-       after the clock restarts, 2 or 3 edges later. A read whose header
-       arrives on the first edge after the restart can return them (argued,
-       not simulated).
+       after the clock restarts. A read soon after the restart can return
+       them. Argued at first as 2 or 3 edges; measured, the take comes on
+       edge 6 at worst (the ring side frozen just after a take), and reads
+       with their header on edges 1 to 4 can return the old figures.
      - low
-     - page: the status registers clear while ``ring_clk`` runs
-     - open, no test
+     - page: the status registers clear while ``ring_clk`` runs; the
+       stopped case and its five edges are stated on the interface page
+     - ``make stopped-ring`` (in CI): the ring stopped in each of the six
+       handshake states, 288 reads, old figures up to a header on edge 4
+       and none from edge 5; restarts 1 us after ``rst_n`` rises only
    * - V6
      - Pages and the sign-off comment said that each reset pin is sampled
        only on its own clock and that test mode bypasses the synchronisers.
@@ -1419,8 +1423,15 @@ sequencer and the engine were read.
        without a clamp counts in both. No vector exercises a rounding onto
        0x0000 or a move between the bounds.
      - low
-     - directed vectors for those moves
-     - open; the engine test covers the top bound only
+     - directed vectors for those moves. No update enters 0x0000: below code
+       0x0400 every diagonal rises by at least 1 + 2^-14 and from 0x0400 up
+       it stays above 2^-48 (argument on the engine page, Result and combiner, and no entry onto
+       0x0000 and no move between the bounds in 600,000 random carriers of
+       the model), so the 0x0000 side of ``lane_diagonal_entered`` never
+       counts and a mutant that drops it is equivalent
+     - the engine test's vector "diagonal stays at the bottom" (a diagonal
+       kept on 0x0000 without a clamp, not counted); a mutant that counts a
+       held 0x0000 fails it with 1 error
    * - V9
      - ``head_applied``: ``apply`` and ``pop`` never fall in one cycle, an
        ``in_first`` carrier with an index above 5616 takes one apply, a core

@@ -290,8 +290,18 @@ the core takes.
 ``STATUS``, ``ERRORS``, ``CLAMPS`` and ``UCLAMPS`` show the core's figures
 with a delay of at most 16 cycles of ``ring_clk``. While ``ring_clk`` runs,
 they read 0 from at most four cycles of ``ring_clk`` after ``rst_n`` falls
-until the core's first figures after its reset arrive. For up to 20 cycles of ``ring_clk`` after ``ring_rst_n`` rises
-they may still show the figures of when it fell.
+until the core's first figures after its reset arrive. For up to 20 cycles
+of ``ring_clk`` after ``ring_rst_n`` rises they may still show the figures of
+when it fell.
+
+If ``ring_clk`` is stopped through a whole core reset, the ring side never
+sees the reset, and the registers keep the figures of before it. When
+``ring_clk`` restarts at least 1 us after ``rst_n`` rises, a read whose
+header this node samples on the fifth rising edge of ``ring_clk`` after the
+restart, or later, returns the figures after the reset. A read sampled on
+one of the first four edges can return the old figures, so start the first
+status read no earlier than the fifth edge. A restart sooner after ``rst_n``
+rises has not been simulated.
 
 The upper bound of lambda is the highest ``LAMBDA`` at which one update with
 no signal on a branch still raises every diagonal code below the top code.

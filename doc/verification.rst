@@ -336,11 +336,20 @@ by two short simulations of the whole block, all in CI.
        fetch misses ahead of the ``in_first`` carrier, and within 1,100
        cycles behind two ``in_first`` carriers in a row that both
        re-initialise (1,066 measured).
+   * - ``tests/resets/stopped_ring.sh`` (``make stopped-ring``)
+     - The whole block, with ``ring_clk`` stopped in each of the six states
+       of the status handshake's ring side while ``rst_n`` is pulsed and
+       restarted 1 us after ``rst_n`` rises: every status read with its
+       header on edge 5 or later returns the reset figures, and the last
+       read of the old figures has its header on edge 4 (288 reads).
 
 The engine's unit test holds ``CLAMPS`` to the model on diagonals that round
 exactly onto 0xFFFF without a clamp, beside diagonals already there, and on
 diagonals that then stay at the top code for 88 updates, which must not
-count again. ``tests/model/test_model.py`` checks the same rule in the model.
+count again, and on a diagonal that code() keeps on 0x0000 without a
+clamp, which must not count either. No update moves a diagonal onto 0x0000
+(engine page, Result and combiner), so the bottom bound has no entry to test.
+``tests/model/test_model.py`` checks the rule in the model.
 No case of the top-level testbench rounds a diagonal exactly onto a bound,
 so the bench does not reach this rule.
 

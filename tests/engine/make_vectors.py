@@ -134,6 +134,14 @@ def top_entries(x, h, state, config):
     return rounded, held
 
 
+def bottom_holds(x, h, state, config):
+    """Diagonals that code() keeps on the bottom code without a clamp."""
+    held = 0
+    for old, (code, clamped) in zip(state["d"], diagonal_codes(x, h, state, config)):
+        held += int(old == 0x0000 and code == 0x0000 and not clamped)
+    return held
+
+
 def config_words(lambda_code, weight_min, out_shift):
     lam = arith.clamp_lambda(lambda_code)
     inv = ((1 << 30) // lam) >> 1
@@ -321,6 +329,21 @@ def main():
                      [(0, 0)] * 4, h_random))
     directed.append(("diagonal rounds onto the top beside one held there", 0x7EB8, 0, 11,
                      {"u": zero_u, "d": [0xFFFF, 0xFFEB, 0xFFD7, 0xFFEB]}, [(0, 0)] * 4, h_random))
+
+    # A diagonal that code() keeps on 0x0000 without a clamp must not count. At
+    # the highest lambda the first diagonal (0x5C07) leaves the guard bits of
+    # alpha 8/32 LSB short of a carry, and the t of the last branch, with u and
+    # x at the corners, adds 18/32. That step of one LSB in alpha keeps the last
+    # diagonal on 0x0000 while the middle two leave it.
+    # No update moves a diagonal onto 0x0000 from another code, so no vector
+    # can. |f|^2 stays below 2^33.3, so for a code below 0x0400 alpha steps by
+    # at most four LSB and rho is at least 1 + 2^-14, and from 0x0400 up d rho
+    # stays above 2^-48.
+    corner_u = [(0, 0), (0, 0), (32767, 32767), (0, 0), (32767, 32767), (32767, 32767)]
+    directed.append(("diagonal stays at the bottom", arith.LAMBDA_MAX, 0, 11,
+                     {"u": corner_u, "d": [0x5C07, 0x0000, 0x0000, 0x0000]},
+                     [(-2048, 2047), (-2048, 2047), (-2048, 2047), (0, 2047)], h_random))
+
     weight_h = [(3, 3), (0, 0), (0, 0), (0, 0)]
     for name, code in (("weight carry", (58 << 10) | 796), ("weight carry at the top", (59 << 10) | 796)):
         state = {"u": zero_u, "d": [code, 0x9000, 0x9000, 0x9000]}
@@ -365,6 +388,11 @@ def main():
             print(f"vectors: {name}: {entered} diagonals rounded onto the top code")
             if entered == 0:
                 sys.exit(f"vectors: {name} does not round a diagonal onto the top code")
+        if name == "diagonal stays at the bottom":
+            held = bottom_holds(x, h, state, config)
+            print(f"vectors: {name}: {held} diagonals kept on the bottom code without a clamp")
+            if held == 0:
+                sys.exit(f"vectors: {name} does not keep a diagonal on the bottom code")
         if writer.carrier(config_id, config, 0, state, x, h, load=True) is None:
             print(f"vectors: {name} rejected by the model")
             continue

@@ -279,7 +279,8 @@ lane (`make lane-proof`, SymbiYosys), the unit tests of the ring node, the
 configuration and status crossings and the sequencer with the core
 configuration, two short simulations of the whole block that time the core
 reset and the carrier latency around re-initialisations (`make
-reset-edges`, `make latency`), checks that the two kits' design files differ
+reset-edges`, `make latency`), one that reads the status registers after a
+core reset with `ring_clk` stopped (`make stopped-ring`), checks that the two kits' design files differ
 only under `rtl/KIT` and `constraints/KIT` (`scripts/check_kit_files.py`),
 runs `signoff run --only lock,design,bench,coverage,mutants` on `ccic` and
 `--only lock,design,bench` on `ccic_ihp`, sweeps the cold starts of the four
@@ -371,7 +372,7 @@ Other targets:
 | `make cells-by-unit`, `make cell-breakdown` | cells by unit from hierarchical synthesis; placed cells by origin |
 | `make cases` | the test cases from the model |
 | `make engine-test`, `make unit-test` | the engine's bit-exact unit test; the unit tests of the ring node, the two crossings and the sequencer with the core configuration (both in CI) |
-| `make reset-edges`, `make latency` | the whole block's core-reset timing and first set after a reset; take wait and latency around re-initialisations (both in CI) |
+| `make reset-edges`, `make latency`, `make stopped-ring` | the whole block's core-reset timing and first set after a reset; take wait and latency around re-initialisations; status reads after a core reset with `ring_clk` stopped (all three in CI) |
 | `make cold-start-sweep` | the cold starts of the four reset runs over 200 start states each (in CI) |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
