@@ -343,6 +343,51 @@ proc route {tag} {
   puts "eco: $tag, $markers router markers"
   return $markers
 }
+
+# A router stop leaves the wires of the regions it had finished, and their
+# markers stay through every later pass (run r9's first round: 680 markers
+# after DRT-1231, unchanged from the fifth iteration on). The nets named in
+# the markers lose their wires and are routed again, while that lowers the
+# count, three times at most
+proc route_clean {tag} {
+  global reports label block
+  set markers [route $tag]
+  for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
+    set file [open $reports/${label}_drc.rpt]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: marker net $name is not in the database"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: $tag: wires of $cleared nets named in $markers markers removed"
+    file copy -force $reports/${label}_drc.rpt $reports/${label}_drc_before_clean_$pass.rpt
+    set before $markers
+    set markers [route "$tag, marker nets again, pass $pass"]
+    if {$markers >= $before} break
+  }
+  return $markers
+}
 # An untouched net can lose its pin access beside a moved cell (DRT-1231,
 # which stops the router at its first such pin). The named pin's net loses
 # its wires too and the changed nets are routed again, up to eight times;
@@ -353,8 +398,8 @@ set ::route_log ""
 set access_nets {}
 set routed 0
 for {set attempt 1} {$attempt <= 9} {incr attempt} {
-  if {![catch {route "detailed routing of the changed nets, attempt $attempt"} message]} {
-    set routed 1
+  if {![catch {route_clean "detailed routing of the changed nets, attempt $attempt"} message]} {
+    set routed [expr {$message == 0}]
     break
   }
   puts "eco: detailed routing of the changed nets stopped: $message"
@@ -393,6 +438,9 @@ for {set attempt 1} {$attempt <= 9} {incr attempt} {
   puts "eco: pin $pin has no access point: wires of net $net_name removed"
 }
 puts "eco: [llength $access_nets] untouched nets routed again for pin access"
+
+# Markers that the passes leave, or a stop that names no pin, send every
+# signal wire away
 if {!$routed} {
   set rerouted 0
   foreach net [$block getNets] {
@@ -421,7 +469,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: antenna round $round inserted no diode"
     break
   }
-  route "antenna round $round"
+  route_clean "antenna round $round"
 }
 set violations [check_antennas -report_file $reports/${label}_antenna.rpt]
 puts "eco: $violations nets break an antenna rule after the ECO"
