@@ -310,6 +310,25 @@ foreach inst $changed {
     dict set dirty [$net getName] $net
   }
 }
+
+# Nets whose pins lost their access point in an earlier start of this round
+set access_file ${eco_out}.access
+set access_nets {}
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  set access_nets [split [string trim [read $file]] \n]
+  close $file
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of $access_file is not in the database"
+  }
+  dict set dirty $name $net
+}
+if {[llength $access_nets] > 0} {
+  puts "eco: [llength $access_nets] untouched nets routed again for pin access: [join $access_nets { }]"
+}
 set destroyed 0
 dict for {name net} $dirty {
   set wire [$net getWire]
@@ -344,103 +363,53 @@ proc route {tag} {
   return $markers
 }
 
-# A router stop leaves the wires of the regions it had finished, and their
-# markers stay through every later pass (run r9's first round: 680 markers
-# after DRT-1231, unchanged from the fifth iteration on). The nets named in
-# the markers lose their wires and are routed again, while that lowers the
-# count, three times at most
-proc route_clean {tag} {
-  global reports label block
-  set markers [route $tag]
-  for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
-    set file [open $reports/${label}_drc.rpt]
-    set text [read $file]
-    close $file
-    set names {}
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          dict set names [string range $source 4 end] 1
-        }
-      }
-    }
-    set cleared 0
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: marker net $name is not in the database"
-      }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "eco: $tag: wires of $cleared nets named in $markers markers removed"
-    file copy -force $reports/${label}_drc.rpt $reports/${label}_drc_before_clean_$pass.rpt
-    set before $markers
-    set markers [route "$tag, marker nets again, pass $pass"]
-    if {$markers >= $before} break
-  }
-  return $markers
-}
-# An untouched net can lose its pin access beside a moved cell (DRT-1231,
-# which stops the router at its first such pin). The named pin's net loses
-# its wires too and the changed nets are routed again, up to eight times;
-# a pin that cannot be found in the database, a pin named twice or a ninth
-# stop sends every signal wire away, and all nets are routed again on the
-# guides they have (run r9's first round: 103,219 nets in about 75 minutes)
-set ::route_log ""
-set access_nets {}
-set routed 0
-for {set attempt 1} {$attempt <= 9} {incr attempt} {
-  if {![catch {route_clean "detailed routing of the changed nets, attempt $attempt"} message]} {
-    set routed [expr {$message == 0}]
-    break
-  }
-  puts "eco: detailed routing of the changed nets stopped: $message"
-  if {$attempt == 9} break
-  if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $::route_log -> pin]} {
-    puts "eco: the stop names no pin without access point"
-    break
-  }
-  set slash [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$slash - 1}]]
-  set term_name [string range $pin [expr {$slash + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    puts "eco: no instance $inst_name in the database"
-    break
-  }
-  set iterm [$inst findITerm $term_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco: pin $pin has no net in the database"
-    break
-  }
-  set net [$iterm getNet]
-  set net_name [$net getName]
-  if {$net_name in $access_nets} {
-    puts "eco: pin $pin of net $net_name still has no access point"
-    break
-  }
-  lappend access_nets $net_name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: pin $pin has no access point: wires of net $net_name removed"
-}
-puts "eco: [llength $access_nets] untouched nets routed again for pin access"
 
-# Markers that the passes leave, or a stop that names no pin, send every
-# signal wire away
+# An untouched net can lose its pin access beside a moved cell (DRT-1231,
+# which stops the router at its first such pin). A stop leaves the router's
+# markers behind for later routes in the same session (run r9's first round:
+# the 680 markers of its stop stayed through the named net's route, through
+# the route of the 519 nets in them and into a route of every net), so the
+# named net is written to the access file and the round starts again in a
+# new session (flow/flow.mk), which routes that net with the changed ones.
+# A pin that cannot be found or is named twice sends every signal wire away
+# instead, and all nets are routed again on the guides they have.
+set routed 0
+if {![catch {route "detailed routing of the changed nets"} message]} {
+  set routed 1
+} else {
+  puts "eco: detailed routing of the changed nets stopped: $message"
+  set net_name ""
+  if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $::route_log -> pin]} {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set net_name [[$iterm getNet] getName]
+      }
+    }
+    if {$net_name eq ""} {
+      puts "eco: pin $pin is not in the database"
+    } elseif {$net_name in $access_nets} {
+      puts "eco: pin $pin of net $net_name still has no access point"
+      set net_name ""
+    }
+  } else {
+    puts "eco: the stop names no pin without access point"
+  }
+  if {$net_name ne ""} {
+    set file [open $access_file a]
+    puts $file $net_name
+    close $file
+    puts "eco: pin $pin has no access point: net $net_name written to $access_file, the round starts again"
+    exit 3
+  }
+}
+
 if {!$routed} {
   set rerouted 0
   foreach net [$block getNets] {
@@ -469,7 +438,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: antenna round $round inserted no diode"
     break
   }
-  route_clean "antenna round $round"
+  route "antenna round $round"
 }
 set violations [check_antennas -report_file $reports/${label}_antenna.rpt]
 puts "eco: $violations nets break an antenna rule after the ECO"

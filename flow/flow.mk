@@ -218,7 +218,24 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 	  EXTRACT_RULES=$$rules $(STAGE_ENV) $(OPENROAD) flow/extract.tcl >$(FLOW_BUILD)/logs/extract_$$rules.log 2>&1 || \
 	    { tail -n 20 $(FLOW_BUILD)/logs/extract_$$rules.log; exit 1; }; \
 	done
-	$(call run_stage,eco)
+	$(call eco_round,eco,8_eco.odb,7_route.odb)
+
+# An ECO round whose route stops on a pin without access point exits with 3
+# after naming the pin's net in OUT.access, and starts again in a new
+# session, four times at most
+define eco_round
+	@mkdir -p $(FLOW_BUILD)/logs
+	@rm -f $(FLOW_BUILD)/$(2).access
+	@for start in 1 2 3 4 5; do \
+	  echo "$(1): start $$start, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	  ECO_IN=$(FLOW_BUILD)/$(3) ECO_OUT=$(FLOW_BUILD)/$(2) $(STAGE_ENV) $(OPENROAD) flow/eco.tcl \
+	    >$(FLOW_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/$(1).log; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	  cp $(FLOW_BUILD)/logs/$(1).log $(FLOW_BUILD)/logs/$(1)_start_$$start.log; \
+	done; \
+	echo "$(1): the route lost a pin's access point in five starts"; exit 1
+endef
 
 # A second ECO round on the first round's routed result, from its own
 # extraction: the first round's routing and diodes change the parasitics that
@@ -234,9 +251,7 @@ $(FLOW_BUILD)/8_eco_2.odb: $(FLOW_BUILD)/sums/eco2.sum
 	    $(STAGE_ENV) $(OPENROAD) flow/extract.tcl >$(FLOW_BUILD)/logs/extract_eco_$$rules.log 2>&1 || \
 	    { tail -n 20 $(FLOW_BUILD)/logs/extract_eco_$$rules.log; exit 1; }; \
 	done
-	@echo "eco2: running, log in $(FLOW_BUILD)/logs/eco_2.log"
-	@ECO_IN=$(FLOW_BUILD)/8_eco.odb ECO_OUT=$(FLOW_BUILD)/8_eco_2.odb $(STAGE_ENV) $(OPENROAD) flow/eco.tcl \
-	  >$(FLOW_BUILD)/logs/eco_2.log 2>&1; status=$$?; grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/eco_2.log; exit $$status
+	$(call eco_round,eco_2,8_eco_2.odb,8_eco.odb)
 
 # The final database comes from the second ECO round unless ECO_ROUNDS=1.
 # The first round's routing and diodes move the parasitics that it sized on:
