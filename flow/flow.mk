@@ -218,19 +218,22 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 	  EXTRACT_RULES=$$rules $(STAGE_ENV) $(OPENROAD) flow/extract.tcl >$(FLOW_BUILD)/logs/extract_$$rules.log 2>&1 || \
 	    { tail -n 20 $(FLOW_BUILD)/logs/extract_$$rules.log; exit 1; }; \
 	done
-	$(call eco_round,eco,8_eco.odb,7_route.odb)
+	$(call eco_round,eco,8_eco.odb,7_route.odb,eco.sum)
 
 # An ECO round whose route stops on a pin without access point exits with 3
 # after naming the pin's net in OUT.access, and starts again in a new
-# session, four times at most
+# session, four times at most. The nets found stay valid while the round's
+# inputs keep their checksum (SUM), so a make that is stopped keeps them.
 define eco_round
 	@mkdir -p $(FLOW_BUILD)/logs
-	@rm -f $(FLOW_BUILD)/$(2).access
+	@cmp -s $(FLOW_BUILD)/sums/$(4) $(FLOW_BUILD)/$(2).access.sum || \
+	  { rm -f $(FLOW_BUILD)/$(2).access; cp $(FLOW_BUILD)/sums/$(4) $(FLOW_BUILD)/$(2).access.sum; }
 	@for start in 1 2 3 4 5; do \
 	  echo "$(1): start $$start, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	  status=0; \
 	  ECO_IN=$(FLOW_BUILD)/$(3) ECO_OUT=$(FLOW_BUILD)/$(2) $(STAGE_ENV) $(OPENROAD) flow/eco.tcl \
-	    >$(FLOW_BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	  grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/$(1).log; \
+	    >$(FLOW_BUILD)/logs/$(1).log 2>&1 || status=$$?; \
+	  grep -E '^eco:|ERROR|^Error' $(FLOW_BUILD)/logs/$(1).log || true; \
 	  [ $$status -eq 3 ] || exit $$status; \
 	  cp $(FLOW_BUILD)/logs/$(1).log $(FLOW_BUILD)/logs/$(1)_start_$$start.log; \
 	done; \
@@ -251,7 +254,7 @@ $(FLOW_BUILD)/8_eco_2.odb: $(FLOW_BUILD)/sums/eco2.sum
 	    $(STAGE_ENV) $(OPENROAD) flow/extract.tcl >$(FLOW_BUILD)/logs/extract_eco_$$rules.log 2>&1 || \
 	    { tail -n 20 $(FLOW_BUILD)/logs/extract_eco_$$rules.log; exit 1; }; \
 	done
-	$(call eco_round,eco_2,8_eco_2.odb,8_eco.odb)
+	$(call eco_round,eco_2,8_eco_2.odb,8_eco.odb,eco2.sum)
 
 # The final database comes from the second ECO round unless ECO_ROUNDS=1.
 # The first round's routing and diodes move the parasitics that it sized on:
