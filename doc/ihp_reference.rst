@@ -80,19 +80,18 @@ those 256 pins. The script fails if any other violation remains.
 Size
 ----
 
-The figures come from the IHP synthesis of run r2 (``make ihp-synth`` within
-its ``make signoff``, RTL of f352f3c, which has the lane's third stage of
-dba910d). The reference netlist of release 1.1 (run r6, c22a916) is the
-same file as r2's and r3's (same SHA-256 checksum), since no RTL or
-synthesis setting has changed since, so every table of this page stands for
-release 1.1. Run ``make ihp-synth`` again to refresh them. For release 1.0 (run
+The figures come from ``make ihp-synth`` on a clean clone of e2e6d16, whose
+RTL is that of e73939c, the repair of the configuration and status
+crossings, the apply rule and ``CLAMPS``. Release 1.1's reference netlist
+(run r6, c22a916) was the same file as r2's and r3's, and its figures are
+given beside the new ones. Run ``make ihp-synth`` again to refresh them. For release 1.0 (run
 r1, RTL ee73d5a) the same target gave 145,402 cells from Yosys (73,170 of
 them buffers), 72,232 without buffers, and 78,693 in the reference netlist
 (6,461 buffers, 8,059 flip-flops). The area is the sum of the cells'
 outlines, which equal their Liberty areas on this kit. One SRAM macro is
 784.48 x 191.34 um (150,102 um2).
 
-.. list-table:: IHP reference synthesis, run r2
+.. list-table:: IHP reference synthesis of e73939c's RTL (release 1.1 in parentheses)
    :header-rows: 1
 
    * - Item
@@ -100,36 +99,36 @@ outlines, which equal their Liberty areas on this kit. One SRAM macro is
      - Without buffers
      - Reference netlist
    * - Cells, macros included
-     - 145,320
-     - 72,182
-     - 78,673
+     - 146,060 (145,320)
+     - 72,456 (72,182)
+     - 78,949 (78,673)
    * - Logic cells
-     - 72,176
-     - 72,176
-     - 72,176
+     - 72,450 (72,176)
+     - 72,450 (72,176)
+     - 72,450 (72,176)
    * - Flip-flops (in the logic cells)
-     - 8,245
-     - 8,245
-     - 8,245
+     - 8,259 (8,245)
+     - 8,259 (8,245)
+     - 8,259 (8,245)
    * - Buffers
-     - 73,138
+     - 73,604 (73,138)
      - 0
-     - 6,491
+     - 6,493 (6,491)
    * - Tie cells
      - 2
      - 2
      - 2
    * - Standard-cell area
-     - 1.847 mm2
-     - 1.000 mm2
-     - 1.074 mm2
+     - 1.853 mm2 (1.847)
+     - 1.003 mm2 (1.000)
+     - 1.076 mm2 (1.074)
    * - Area with the four SRAMs
-     - 2.448 mm2
-     - 1.600 mm2
-     - 1.675 mm2
+     - 2.453 mm2 (2.448)
+     - 1.603 mm2 (1.600)
+     - 1.677 mm2 (1.675)
 
 The sign-off's size check counts the cells with buffers and ties aside
-(72,176 in r2) and allows 1.5 times the 104,000 cells of the IHP limits. For
+(72,450 on e73939c's RTL, 72,176 in release 1.1) and allows 1.5 times the 104,000 cells of the IHP limits. For
 comparison, the sky130hd netlist of the RTL freeze has 79,465 cells, of
 which 3,675 are buffers (specification, RTL freeze). On the RTL of the
 freeze, the same rule gives 78,008 cells, of which 71,628 are logic cells
@@ -285,8 +284,10 @@ Clocks are ideal. No wire load model is set, and the IHP Liberty names no
 default one, so each net's load is the capacitance of its pins. The
 script prints the figures below and fails if a report is missing or its
 summary line cannot be read. Reports are in ``build/ccic_ihp/timing``.
+The figures of e73939c's RTL come from ``make ihp-timing`` on the clone of
+e2e6d16 named under Size.
 
-.. list-table:: Worst slack in ns, reference netlist of run r2 (f352f3c)
+.. list-table:: Worst slack in ns, reference netlist of e73939c's RTL (release 1.1's netlist, r2 and r6, in parentheses)
    :header-rows: 1
 
    * - Mode
@@ -296,24 +297,24 @@ summary line cannot be read. Reports are in ``build/ccic_ihp/timing``.
      - Failing hold endpoints
    * - func
      - slow
-     - +4.991
-     - -0.821
-     - 292
+     - +4.991 (+4.991)
+     - -0.821 (-0.821)
+     - 292 (292)
    * - func
      - fast
-     - +6.045
-     - -0.342
-     - 729
+     - +6.045 (+6.045)
+     - -0.342 (-0.342)
+     - 729 (729)
    * - shift
      - slow
-     - +11.712
-     - +0.010
-     - 0
+     - +11.648 (+11.712)
+     - +0.010 (+0.010)
+     - 0 (0)
    * - shift
      - fast
-     - +12.058
-     - -0.026
-     - 429
+     - +12.032 (+12.058)
+     - -0.026 (-0.026)
+     - 429 (429)
 
 No setup endpoint fails. The hold misses are of two kinds, and both are
 what hold repair mends once a clock tree exists:

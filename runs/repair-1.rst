@@ -109,6 +109,52 @@ second-stage shift through the code's bound test), against the stage's
 worst +0.101 ns, so it does not set the clock. It was not timed on an
 extracted database.
 
-Not done: the rest of r9 (second ECO round, final database, views, the
-sign-off of both builds and the own scripts). The same command is to run
-again on a clean clone of the head, alone, at the start of a session.
+The session that started r9 ended during that full reroute. The next
+session found r9's build folder in place and continued the same make from
+the ECO stage, with its databases up to ``7_route.odb`` as they were: the
+make's checksums of synthesis to detailed routing were unchanged, so only
+the ECO and what follows ran again. The RTL, constraints and every stage
+before the ECO are e73939c's; the ECO rounds run the script of e2e6d16.
+
+ECO route after a stop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO round's repair is the same in every start (108 cells, 358
+nets). Its route stops 30% into the first iteration:
+
+.. code-block:: text
+
+   Completing 30% with 680 violations.
+   [ERROR DRT-1231] Pin u_engine.sums\[0\].ports\[0\].copies\[3\].pick\[3\]$_DFF_PN0_/RESET_B does not have access point
+
+Three ways on from the stop were run in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the stop (same session)
+     - Result
+   * - The pin's net (``net50486``, a reset branch) loses its wires, the
+       changed nets are routed again (c98b51a)
+     - 680 markers from the fifth iteration on, and again after the antenna
+       round's route (606 shorts, 73 spacing, 1 cut short)
+   * - The 519 nets named in those markers lose their wires and are routed
+       again (8f623e1)
+     - 680 markers, the same count
+   * - Every signal wire goes, and all nets are routed on their guides (the
+       script of release 1.1)
+     - 680 violations at 10% of the first iteration, before any region
+       with them was routed; stopped
+
+The markers of the stop therefore stay in the router's state for the rest
+of the session and are no wires in the database. From 33fd039 the round
+writes the stopped pin's net to ``8_eco.odb.access`` and exits with 3, and
+the make rule starts the round again in a new session, which removes that
+net's wires together with those of the changed nets. e2e6d16 makes the rule
+work under the recipe shell's ``-e`` (the first start of 33fd039 ended the
+make) and keeps the access file while the round's checksum stands, so the
+start that followed read ``net50486`` from it. In that session the 359 nets
+routed with 0 markers, 106 and then 3 antenna nets were repaired in two
+rounds (0 markers after each, 0 antenna nets left), and the round took
+3,379 s, against 4,585 s for c2's round with its full reroute.
+

@@ -357,7 +357,7 @@ Other targets:
 | `make floorplan pdn place repair` | the team's stages, `build/ccic/1_floorplan.odb` to `4_repair.odb` |
 | `make cts` | the whole tree of `clk` (spine, gate copies, taps, regions and leaves, balanced by `flow/clock_balance.tcl`), the tree builder's tree of `ring_clk`, repair with propagated clocks, `5_cts.odb` |
 | `make grt droute` | global routing with two setup repairs, hold repair and antennas (`6_grt.odb`), fill and detailed routing (`7_route.odb`) |
-| `make eco eco2` | two ECO rounds on the routed database, each on parasitics extracted from its input: setup by sizing, slew by upsizing or splitting drivers, capacitance, hold, a route of the changed nets and up to three antenna rounds (`8_eco.odb`, `8_eco_2.odb`); `ECO_ROUNDS=1` ends the flow after the first |
+| `make eco eco2` | two ECO rounds on the routed database, each on parasitics extracted from its input: setup by sizing, slew by upsizing or splitting drivers, capacitance, hold, a route of the changed nets and up to three antenna rounds (`8_eco.odb`, `8_eco_2.odb`); a route that stops on a pin without access point (`DRT-1231`) starts its round again in a new session with that pin's net routed too; `ECO_ROUNDS=1` ends the flow after the first |
 | `make finish gds` | the final database, netlist and SPEF at three extraction rules, the GDS |
 | `make views` | the hand-off views in `build/ccic/views/` |
 | `make check-timing-model` | the Liberty models against flat timing of the block, at ss, tt and ff |
