@@ -1406,7 +1406,8 @@ sequencer and the engine were read.
        sequencer page still gave the status crossing's 15 cycles.
      - low
      - pages and comment corrected
-     - the sign-off's ``crossings`` check, not yet run on the repaired RTL
+     - the sign-off's ``crossings`` check on run r9's final netlist (5 of 5
+       items passed)
    * - V7
      - ``lane_diagonal_entered`` reduces all 16 bits of the final code, after
        the rounding and the exponent step, where the earlier term used the
@@ -1416,7 +1417,9 @@ sequencer and the engine were read.
      - low
      - measured on run r9's repaired placement at ss: +0.422 ns into
        ``clamp_flag[3]`` against the stage's worst +0.101 ns, so no change
-     - open on an extracted database (r9 stopped before it)
+     - r9's sign-off: every setup path at ss on the extracted final
+       database has at least +0.105 ns, so the paths into ``clamp_flag`` do
+       too; their own slack on that database was not read
    * - V8
      - ``CLAMPS`` against the model: a clamp to 0 from a nonzero code counts,
        moves between the two bounds count, and a code of exactly 0x0000
@@ -1450,8 +1453,8 @@ sequencer and the engine were read.
        first synchroniser stage off a chain's end.
      - none
      -
-     - the sign-off's ``crossings`` check and ``scan_shift``, not yet run on
-       the repaired RTL
+     - the sign-off's ``crossings`` check (r9, passed) and ``scan_shift``
+       (r9, PASS through all eight chains)
 
 Not checked in this review: a ring reset in the core's seven-cycle window,
 a stop of ``clk`` and ``test_mode`` were argued and not simulated; no proof

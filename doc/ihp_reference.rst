@@ -357,6 +357,18 @@ passed:
    netlist_match: sky130 stream against the IHP stream, all 11254 outputs match
    netlist_match: PASS
 
+On the RTL of e73939c (run r9) the script fails. The reference netlist's
+Verilator run gives every output, but its Icarus run stops after two
+carriers, and the sky130 final netlist is not reached:
+
+.. code-block:: text
+
+   netlist_match: ihp stream against out.hex, all 11254 outputs match
+   netlist_match: FAIL ihp: in Icarus, no output for 20000 cycles, 0 of 100 outputs seen, 2 carriers taken
+
+Its cause has not been found, so bit-identical outputs of the two kits are
+not shown for e73939c's RTL.
+
 Sign-off checks
 ---------------
 

@@ -732,12 +732,12 @@ standard-cell area as placed.
      - :doc:`area-recovery`
    * - r9
      - e73939c (repaired crossings, apply rule and CLAMPS)
-     - ``make signoff THREADS=8`` on a clean clone, stopped by the session's end in the first ECO round
-     - 80,206 (76,518)
-     - -0.006
-     - -0.01
-     - +0.073
+     - ``make signoff THREADS=8`` on a clean clone, continued from the first ECO round on e2e6d16's ECO script; sign-off: SIGNOFF PASS (28 passed)
+     - 80,198 (76,518)
+     - +0.105
+     - 0.00
+     - +0.071
      - 0
-     - 0 markers
-     -
+     - 0 (DRC and LVS clean)
+     - 0.889
      - :doc:`repair-1`

@@ -9,10 +9,10 @@ sky130 (sky130hd) second source of a design that shipped on IHP SG13G2; the
 IHP reference is synthesized from the same RTL. The core runs at 81.27 MHz
 and takes one carrier every 14 cycles.
 
-![Routed layout of ccic, run r6](doc/images/routed.png)
+![Routed layout of ccic, run r9](doc/images/routed.png)
 
-The picture shows the routed layout of run r6 (commit c22a916, drawn by
-`flow/images.py` from r6's final database): the engine in the middle, the
+The picture shows the routed layout of run r9 (RTL of e73939c, drawn by
+`flow/images.py` from r9's final database): the engine in the middle, the
 carrier input pins over 600 um at the middle of the north edge, the two
 2 x 2 groups of SRAMs (purple) with the capture and write registers in the
 channel between their rows, and the met5 straps. Fill and decap cells are
@@ -21,7 +21,8 @@ left out of the picture.
 ## Status
 
 **Release 1.1 (run r6, commit c22a916) is the signed-off release. main's
-head is not signed off.**
+head gives `SIGNOFF PASS ccic` in run r9 on the RTL of e73939c, but one own
+script, `netlist_match`, fails there, so main's head is not signed off.**
 
 The commits after c22a916 change the netlist twice. 77b43d1 registers the
 engine's clock-gate enables a cycle ahead (design review H1), with a proof
@@ -40,26 +41,34 @@ ports (`runs/repair-1.rst`):
 
 Each repair has a unit or whole-block test that fails on the RTL before it
 and passes after it (`doc/verification.rst`, Crossings, configuration and
-reset timing). On e73939c's RTL the sign-off's bench, coverage and mutants
-checks pass (16 of 16 bench items, five survivors argued or caught by a
-unit test), and so do the cold-start sweep and CI.
+reset timing).
 
-Run r9, one untouched `make signoff THREADS=8 VIEW_RUN=r9
-SIGNOFF_RECORD=--record` on a clean clone of e73939c, did not finish in
-this session: its stages reached the first ECO round, whose route of the
-changed nets stopped on a pin without access (`DRT-1231`) and fell back to
-routing every net again, so no sign-off verdict exists for the repaired
-RTL. Its figures up to that point are in `runs/repair-1.rst` (Run r9):
-80,206 cells synthesized, setup +0.066 ns after the tree, +0.045 ns at the
-end of global routing with no congested edge, 0 router markers after
-detailed routing, and -0.006 ns extracted before the ECO. The next step is
-the same command on a clean clone of this head, alone on the machine
-(about 6 hours with the full reroute); then the tables below, the IHP
-reference page and `runs/signoff.csv` are to be renewed from it.
+Run r9 is `make signoff THREADS=8 VIEW_RUN=r9 SIGNOFF_RECORD=--record`,
+started on a clean clone of e73939c with an empty build folder. Its first
+start reached the first ECO round, where the route stopped on a pin without
+access point (`DRT-1231`). The make was continued in the same build folder
+on later commits, whose changes before the ECO are documents and tests
+only, so its checksums kept synthesis to detailed routing, and the ECO ran
+again with the script of e2e6d16: it starts a round again in a new session
+with the stopped pin's net routed too (`runs/repair-1.rst`, ECO route after
+a stop). The sign-off ends in `SIGNOFF PASS ccic: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record`  (`lock` found no
+lock folder beside the clone to compare `signoff/` with), the IHP reference passes its 6
+checks (SIGNOFF PARTIAL, since it has no layout), and six of the seven own
+scripts pass. `netlist_match` fails: the IHP netlist matches all 11,254
+workload outputs in Verilator, but its Icarus run with the kit's cell models
+stalls after 2 of its first 100 carriers, and the script stops before the
+sky130 final netlist is simulated. Its cause was not read; the row stands
+in `signoff/pending`. The IHP
+reference netlist of r9 is the same file (SHA-256) as that of
+`make ihp-synth` on a clean clone of e2e6d16 (`doc/ihp_reference.rst`).
+The release run (`--release`) was not run on r9's build, so no release 1.2
+is made.
 
-To rebuild release 1.1, check out c22a916 in a clean clone with an empty
-build folder and run `make signoff THREADS=8`. Run r8 rebuilt its stages so
-and wrote r6's placement byte for byte (MD5 a18fff25...).
+Every figure in the targets table below comes from r9 unless its row names
+another run; `runs/signoff.csv` is r9's. Release 1.0 was run r1 (sign-off
+at 5fe10fd, `SIGNOFF OPEN ccic: 26 passed; open: antenna, slack,
+electrical`).
 
 Release 1.1 is run r6, one untouched
 `make signoff THREADS=8 VIEW_RUN=r6 SIGNOFF_RECORD=--record` on a clean
@@ -81,20 +90,19 @@ for lack of memory (`runs/after-release-1.rst`, Run r6). The sign-off's
 DRC notes that layer density was not checked; the block draws no metal
 fill, which is left to the chip.
 
-Every figure in the targets table below comes from r6 unless its row names
-another run; `runs/signoff.csv` is r6's. Release 1.0 was run r1 (sign-off
-at 5fe10fd, `SIGNOFF OPEN ccic: 26 passed; open: antenna, slack,
-electrical`).
+To rebuild release 1.1, check out c22a916 in a clean clone with an empty
+build folder and run `make signoff THREADS=8`. Run r8 rebuilt its stages so
+and wrote r6's placement byte for byte (MD5 a18fff25...).
 
-| Figure at ss (hold at ff) | r1 (release 1.0) | r3 | r4 | r6 |
-|---|---|---|---|---|
-| Setup | -0.335 ns, 43 endpoints | -0.051 ns, 1 endpoint | +0.146 ns | +0.129 ns |
-| Hold | +0.048 ns | +0.050 ns | +0.070 ns | +0.061 ns |
-| Antenna nets | 2 | 0 | 0 | 0 |
-| Pins over the 0.75 ns slew limit | 24 | 6 (taps of column 5, 0.784 ns) | 0 | 0 |
-| `clk` latest sink, spread | 3.937 ns, 1.668 ns | 3.189 ns, 0.758 ns | 2.962 ns, 0.564 ns | 2.943 ns, 0.501 ns |
-| `ring_clk` latest sink | 3.535 ns | 3.786 ns | 3.774 ns | 3.775 ns |
-| Sign-off verdict | OPEN (antenna, slack, electrical) | OPEN (slack, electrical) | FAIL (the pending rows of slack and electrical, under which nothing failed) | PASS (29 passed) |
+| Figure at ss (hold at ff) | r1 (release 1.0) | r3 | r4 | r6 (release 1.1) | r9 (head) |
+|---|---|---|---|---|---|
+| Setup | -0.335 ns, 43 endpoints | -0.051 ns, 1 endpoint | +0.146 ns | +0.129 ns | +0.105 ns |
+| Hold | +0.048 ns | +0.050 ns | +0.070 ns | +0.061 ns | +0.071 ns |
+| Antenna nets | 2 | 0 | 0 | 0 | 0 |
+| Pins over the 0.75 ns slew limit | 24 | 6 (taps of column 5, 0.784 ns) | 0 | 0 | 0 |
+| `clk` latest sink, spread | 3.937 ns, 1.668 ns | 3.189 ns, 0.758 ns | 2.962 ns, 0.564 ns | 2.943 ns, 0.501 ns | 2.903 ns, 0.452 ns |
+| `ring_clk` latest sink | 3.535 ns | 3.786 ns | 3.774 ns | 3.775 ns | 3.576 ns |
+| Sign-off verdict | OPEN (antenna, slack, electrical) | OPEN (slack, electrical) | FAIL (the pending rows of slack and electrical, under which nothing failed) | PASS (29 passed) | PASS (28 passed, lock not applicable) |
 
 r4 (a clean clone of 7482be6) met every limit of the sign-off and every
 own script, but its pending list still held the rows of r3's setup and slew
@@ -111,27 +119,27 @@ of the release run at ss and ff in `runs/release-1.1-paths.txt`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS +0.129 ns (a clock-gate enable from the engine's control into a copy of lane 3's first-stage gate) | r6, c22a916 |
-| Hold | no violation at any corner | met: +0.061 ns at ff, +0.152 ns at tt, +0.411 ns at ss, both modes | r6, c22a916 |
-| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r6 |
-| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,272 synthesized (76,556 logic cells with 8,245 flip-flops, 3,714 buffers, 2 ties); 107,122 placed, taps, decap and fill aside | r6, c22a916 |
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS +0.105 ns (from `u_engine.view_slot[15]` into lane 1's first stage, `runs/repair-1-paths.txt`) | r9, e73939c |
+| Hold | no violation at any corner | met: +0.071 ns at ff, both modes (tt and ss not read for r9; r6: +0.152 and +0.411 ns) | r9, e73939c |
+| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r9 |
+| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,198 synthesized (76,518 logic cells with 8,259 flip-flops, 3,678 buffers, 2 ties); 107,235 in the final layout, taps, decap and fill aside | r9, e73939c |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan |
-| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; the engine unit test passes | sign-off `bench`, `gatesim`, r6; `make cold-start-sweep`, `make engine-test` in CI |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.68%, branches 97.22%; 26 of 30, 19 of 20 (survivors in `doc/verification.rst`, Coverage and mutants) | sign-off `coverage`, `mutants`, r6 |
-| IHP and sky130 netlists bit-identical | whole workload | `netlist_match: PASS`, all 11,254 outputs, IHP synthesized against sky130 final | `make signoff`, r6 |
+| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; the engine unit test passes | sign-off `bench`, `gatesim`, r9; `make cold-start-sweep`, `make engine-test` in CI |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage passes (3 of 3 items; r6's percentages were 99.68% of lines and 97.22% of branches, r9's were not read); mutants 26 of 30, 19 of 20 (survivors in `doc/verification.rst`, Coverage and mutants) | sign-off `coverage`, `mutants`, r9 |
+| IHP and sky130 netlists bit-identical | whole workload | not met in r9: `netlist_match: FAIL` (the IHP netlist matches all 11,254 outputs in Verilator, its Icarus run stalls after 2 carriers, the sky130 final netlist was not simulated); r6: PASS, all 11,254 outputs | `make signoff`, r9 |
 | Accuracy against floating-point MVDR | within 0.5 dB | within 0.01 dB at 0 to 40 dB; 0.73 dB with u saturated at 46 dB on one branch, so the accuracy run ends FAIL | `model/ccic_accuracy.py`, 6dccae9 |
-| Utilization | 46% at the floorplan | 46.17% at the floorplan, 51.96% on the final layout | `make signoff`, r6 |
-| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page); spread within the stage budget's 0.6 ns | clk 2.943 ns at ss, spread 0.501 ns (2.441 to 2.943 ns), so `make insertion-delay` passes; 1.634 ns at tt, 1.090 ns at ff; ring_clk 3.775 ns at ss; largest tree slew 0.550 ns at ss | `make signoff`, r6 |
-| Clock-pin slew at tt | at most 150 ps | 147 ps | sign-off `clocks`, r6 |
-| Port-register skew | at most 0.5 ns | 0.183 ns at ss, 0.095 ns at tt, 0.059 ns at ff | sign-off `clocks`, r6 |
-| Slew and capacitance | Liberty's and 0.75 ns | met at every corner and mode: worst slew 0.579 ns at ss (an SRAM address pin), worst capacitance 17.3 fF against 27.6 fF; fanout met | sign-off `electrical`, r6 |
-| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r6 |
-| Antennas | none | none | sign-off `antenna`, r6 |
-| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.45% on VDD, 1.52% on VSS (24.3 mV) | sign-off `ir`, r6 |
-| Power at ss on the workload | | 133.9 mW (the SRAMs' share is an estimate: typical-only SRAM model) | sign-off `power`, r6 |
-| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 8,583 registers' next states rest on 20,000 random cycles rather than a proof | sign-off, r6 |
-| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r6 |
-| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r6 |
+| Utilization | 46% at the floorplan | 46.14% at the floorplan, 52.06% on the final layout | `make signoff`, r9 |
+| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page); spread within the stage budget's 0.6 ns | clk 2.903 ns at ss, spread 0.452 ns (2.451 to 2.903 ns), so `make insertion-delay` passes; 1.620 ns at tt, 1.086 ns at ff; ring_clk 3.576 ns at ss; largest tree slew 0.587 ns at ss (`clk_column_9s/A`) | `make signoff`, r9 |
+| Clock-pin slew at tt | at most 150 ps | met (sign-off `clocks`, 16 of 16 items, r9; its figure was not read, r6: 147 ps) | sign-off `clocks`, r9 |
+| Port-register skew | at most 0.5 ns | met (sign-off `clocks`, r9; figures not read, r6: 0.183 ns at ss) | sign-off `clocks`, r9 |
+| Slew and capacitance | Liberty's and 0.75 ns | met at every corner and mode (sign-off `electrical`, 19 of 19 items); largest clock-tree slew 0.587 ns at ss | sign-off `electrical`, r9 |
+| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r9 |
+| Antennas | none | none | sign-off `antenna`, r9 |
+| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.45% on VDD, 1.53% on VSS (24.4 mV) | sign-off `ir`, r9 |
+| Power at ss on the workload | | 133.9 mW (the SRAMs' share is an estimate: typical-only SRAM model) | sign-off `power`, r9 |
+| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 25,729 compare points rest on 20,000 random cycles rather than a proof | sign-off, r9 |
+| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r9 |
+| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r9 |
 | Timing models against flat timing | within 0.050 ns at ss, tt and ff | `check_timing_model: PASS` at ss, tt and ff | `make signoff`, r6 |
 | Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | `check_kit_files: PASS` | `make signoff`, r6 |
 
@@ -150,8 +158,8 @@ Closed:
   `ring_rst_n` low, so both resets may be released together at their
   minimum lengths (ee73d5a). The ring run's cold start, which failed for 16
   of 200 start states, passes for all 200, as do the other three reset runs.
-- Coverage (99.68% of lines, 97.22% of branches in r6) and mutants (26 of
-  30, 19 of 20); of the five survivors (four over all modules, one in
+- Coverage (99.68% of lines, 97.22% of branches in r6; passed in r9) and mutants (26 of
+  30, 19 of 20 in r6 and r9); of the five survivors (four over all modules, one in
   control logic) four are argued equivalent and one is caught by the engine
   unit test and the lane proof (`doc/verification.rst`).
 - The register-pairing proof of the final netlist against the RTL (`rtl`)
@@ -160,7 +168,7 @@ Closed:
   the clock tree (every sink six cells below the port, `clk` within 3.5 ns
   and its spread within 0.6 ns), port-register skew, routing, DRC, LVS,
   antennas, parasitics, IR drop, crossings and every constraint check of
-  the sign-off (r6).
+  the sign-off (r6, and r9 on main's head).
 - Setup, the clock spread and slew, each open since release 1.0, closed at
   their causes: a tree of six levels built and balanced by the flow's own
   stage, its wire RC fitted by area, diodes at the tree's inputs, two
@@ -191,27 +199,38 @@ Closed:
 - The hand-off views (`make views`) and the integration notes
   (`doc/integration.rst`); the timing models are checked against flat
   timing of the block in the sign-off run.
-- All seven own scripts pass on r6 (and on r4), and `make signoff`
+- All seven own scripts pass on r6 (and on r4), six of them on r9, and `make signoff`
   completes whole on this machine at 8 threads.
-- `runs/signoff.csv` renewed from r6 with `--record`.
+- `runs/signoff.csv` renewed from r9 with `--record`.
+- Review rows V5 and V8: `make stopped-ring` measures the status reads
+  after a core reset with `ring_clk` stopped (reset figures from the fifth
+  edge after the restart), and the engine test holds a diagonal on 0x0000
+  without a clamp; no update can enter 0x0000 (engine page, Result and
+  combiner).
+- The ECO's route after a stop on a pin without access point
+  (`DRT-1231`): a new session with the pin's net routed too, 0 router
+  markers in r9, in place of routing every net again.
 - `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
   (30 passed).
-- CI time: `.ci/run` with an empty HOME on a clean checkout of 1a224ee
-  passed in 15.2 minutes while run r9 routed beside it (9e45ccb, alone:
+- CI time: `.ci/run` with an empty HOME on a clean checkout of 8f623e1
+  passed in 16.1 minutes while r9's ECO ran beside it (9e45ccb, alone:
   11.7), within the aim of 20, since the landing checks place without the
   timing-driven mode (below).
 
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
 
-- The layout and sign-off of the repaired RTL: run r9 stopped in its first
-  ECO round when the session ended (Status). Release 1.1's figures below
-  are not those of main's head.
-- Review rows V5 (with `ring_clk` stopped through a whole core reset the
-  status registers keep the figures of before it until the clock runs
-  again; the interface page limits the statement to a running `ring_clk`)
-  and V8 (no engine vector rounds onto 0x0000 or moves between the two
-  bounds) have no test.
+- `netlist_match` on r9's netlists (a row of `signoff/pending`): the IHP
+  netlist's Icarus run with the kit's models stalls after 2 carriers, and
+  the sky130 final netlist was not simulated by the script (Status).
+- Release 1.2: main's head passes the sign-off in r9, but the release run
+  (`signoff run signoff/ccic.toml --release`, about 50 minutes alone) was
+  not run on r9's build.
+- r9 is one make continued across commits from its ECO stage, not one
+  untouched run on a clean clone of one commit; a fresh `make signoff` of
+  this head on an empty build folder has not been run.
+- Review row V5's restart sooner than 1 us after `rst_n` rises is not
+  simulated (`make stopped-ring` covers later restarts).
 
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
@@ -300,7 +319,7 @@ floorplan at 8 threads the placement stage takes 1,331 s with the mode,
 judge constraints, macros, supplies, scan chains and taps, and pass on
 both placements; the timing-driven placement itself is exercised only by
 `make signoff`. A run of `.ci/run` with an empty HOME on a clean checkout
-of 1a224ee passed in 15.2 minutes beside run r9's global routing (9e45ccb,
+of 8f623e1 passed in 16.1 minutes beside run r9's ECO (9e45ccb,
 alone: 11.7; b44759a, with the timing-driven placement: 26.0), against the
 aim of 20; the mutants of the bench and the cold-start sweep take most of it.
 
@@ -406,16 +425,13 @@ and rumur for `make model`.
 | `doc/` | specification, interface, engine, sequencer, protocol, floorplan, accuracy, verification, integration notes, IHP reference, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The figures above come from run r6 (commit c22a916), release 1.1; release
-1.0 is run r1 (ee73d5a brought forward to 5fe10fd). Commits after c22a916
-change documents, records, checks and report scripts, apart from b1de8e4,
-which adds the CI's placement switch to the placement stage, and 77b43d1,
-which registers the engine's clock-gate enables, and 9e143c7 to e73939c,
-which repair the crossings, the apply rule and `CLAMPS`; these change the
-netlist. main's head is therefore not the signed-off design: the stages of
-77b43d1 ran in trial c2 (`runs/area-recovery.rst`) and those of e73939c in
-run r9 up to its first ECO round (`runs/repair-1.rst`), and release 1.1 is
-rebuilt from c22a916. Run
+The figures above come from run r9 unless a row names another run: the
+RTL, constraints and stages up to detailed routing of e73939c, and the ECO
+script of e2e6d16. Release 1.1 is run r6 (commit c22a916); release 1.0 is
+run r1 (ee73d5a brought forward to 5fe10fd). Commits after e2e6d16 change
+documents, records and tests only. main's head is not signed off, since
+`netlist_match` fails in r9 (Status), and release 1.1 is rebuilt from
+c22a916. Run
 r7, `make signoff
 THREADS=8` on a clean clone of 449e1c3 (whose flow files are those of
 every later commit), rebuilt every stage into files equal byte for byte to
@@ -425,5 +441,5 @@ differ only in their date line, the GDS only in its records' dates, and
 the SDC and pin table only in the run's name. The session ended during
 r7's sign-off, so r7 has no verdict of its own; the sign-off reads those
 files, and r6's verdict is that of their content.
-`.ci/run` with an empty HOME on a clean checkout of 1a224ee passed in 15.2
+`.ci/run` with an empty HOME on a clean checkout of 8f623e1 passed in 16.1
 minutes.
