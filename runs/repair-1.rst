@@ -199,6 +199,11 @@ Own scripts: ``four_state``, ``scan_shift``, ``insertion_delay``,
 The IHP netlist's Verilator run gives every workload output, but its Icarus
 run with the kit's cell models takes 2 carriers after the core reset and
 then stops. The script ends there, so the sky130 final netlist is not
-simulated. Release 1.1's netlists passed every part. The cause was not
-read in this session, so the row stands in ``signoff/pending`` and main's
-head is not signed off. The release run (``--release``) was not run.
+simulated. Release 1.1's netlists passed every part. A second Icarus run
+of the same netlist and testbench, with a monitor of a few registers added
+outside the project, shows ``in_ready`` at X from about cycle 2,000 on,
+with the core's set taken (``u_core_config.active_valid`` 1, no set
+pending, ``u_sequencer.head_applied`` 0, the configuration crossing idle):
+an X reaches the input stage's count, through ``pop`` or ``push``, once
+the first two carriers are in. Its source was not found, so the row stands
+in ``signoff/pending`` and main's head is not signed off. The release run (``--release``) was not run.
