@@ -48,18 +48,20 @@ started on a clean clone of e73939c with an empty build folder. Its first
 start reached the first ECO round, where the route stopped on a pin without
 access point (`DRT-1231`). The make was continued in the same build folder
 on later commits, whose changes before the ECO are documents and tests
-only, so its checksums kept synthesis to detailed routing, and the ECO ran
+only, so its checksums kept synthesis to detailed routing (3 hours 20
+minutes from the ECO to the end), and the ECO ran
 again with the script of e2e6d16: it starts a round again in a new session
 with the stopped pin's net routed too (`runs/repair-1.rst`, ECO route after
 a stop). The sign-off ends in `SIGNOFF PASS ccic: 28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record`  (`lock` found no
+applicable: lock, frozen, rebuilt, levels, faults, record` (`lock` found no
 lock folder beside the clone to compare `signoff/` with), the IHP reference passes its 6
 checks (SIGNOFF PARTIAL, since it has no layout), and six of the seven own
 scripts pass. `netlist_match` fails: the IHP netlist matches all 11,254
 workload outputs in Verilator, but its Icarus run with the kit's cell models
 stalls after 2 of its first 100 carriers, and the script stops before the
-sky130 final netlist is simulated. Its cause was not read; the row stands
-in `signoff/pending`. The IHP
+sky130 final netlist is simulated. In that run `in_ready` reads X once the
+first two carriers are in, and the X's source was not found; the row stands
+in `signoff/pending` (`runs/repair-1.rst`, Sign-off of r9). The IHP
 reference netlist of r9 is the same file (SHA-256) as that of
 `make ihp-synth` on a clean clone of e2e6d16 (`doc/ihp_reference.rst`).
 The release run (`--release`) was not run on r9's build, so no release 1.2
