@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof enable-proof unit-test cold-start-sweep model-test tree-antenna reset-edges latency stopped-ring clean
+.PHONY: all ci ci-check-floorplan four-state scan-shift insertion-delay netlist-match signoff cases check-cases check-kit-files bench bench-ccic bench-ihp early early-ccic early-ihp model engine-test lane-proof enable-proof unit-test cold-start-sweep model-test tree-antenna reset-edges reset-phase latency stopped-ring clean
 
 all: ci
 
@@ -45,6 +45,10 @@ unit-test:
 # Core reset timing of the whole block (sequencer page, Resets)
 reset-edges:
 	sh tests/resets/reset_edges.sh build/resets/edges
+
+# Core reset timing over the phase of ring_clk (sequencer page, Resets)
+reset-phase:
+	sh tests/resets/reset_phase.sh build/resets/phase
 
 # Take wait and latency of the whole block around re-initialisations
 # (interface page, Carrier stream)
@@ -175,7 +179,7 @@ early-ihp: build/ccic_ihp/synth.v
 # timing-driven mode (flow/place.tcl), and the setting reaches every
 # prerequisite of ci, so a later make signoff places again.
 ci: PLACE_TIMING_DRIVEN = 0
-ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof enable-proof unit-test reset-edges latency stopped-ring check-cases model-test check-kit-files
+ci: ci-place early ci-check-floorplan bench cold-start-sweep engine-test lane-proof enable-proof unit-test reset-edges reset-phase latency stopped-ring check-cases model-test check-kit-files
 
 # The floorplan check builds nothing, so it waits here for the placement
 ci-check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -283,9 +283,10 @@ Registers 0x02 to 0x05 are written by software and read back as written,
 all 16 bits; only the fields above reach the core. Writes to the read-only
 registers are ignored, and bits 15 to 1 of ``COMMAND`` read as 0.
 The core works from its own copy of the last committed set, not from these
-registers. After its reset the core takes the last set committed before it
-asks, so a set committed while the core is in reset is the first set that
-the core takes.
+registers. After its reset the core asks for the committed set and takes it
+as it stands when the ring node answers, a few cycles of ``ring_clk`` after
+``rst_n`` rises, so a set committed while the core is in reset is the first
+set that the core takes.
 
 ``STATUS``, ``ERRORS``, ``CLAMPS`` and ``UCLAMPS`` show the core's figures
 with a delay of at most 16 cycles of ``ring_clk``. While ``ring_clk`` runs,

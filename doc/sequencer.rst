@@ -252,6 +252,11 @@ the second flop, and the rest of the domain by a third flop one cycle later.
 Every control flop of these units is cleared in a single cycle of its reset.
 With ``test_mode`` high both outputs follow the pin.
 
+After its reset the core asks for its set across the clock crossing, so
+every edge from the set being taken on depends on the phase of ``ring_clk``
+at the rise of ``rst_n``; those rows give the range over that phase, with
+both clocks at their rated frequencies.
+
 .. list-table:: Core reset, in rising edges of ``clk``
    :header-rows: 1
    :widths: 55 45
@@ -267,26 +272,28 @@ With ``test_mode`` high both outputs follow the pin.
    * - Core logic runs again, after ``rst_n`` rises
      - 4th
    * - The set is taken, with no transfer open as the reset ends
-     - 16th or 17th
+     - 16th to 20th
    * - The set is applied
-     - 33rd or 34th
-   * - Initial words written
-     - 36th to 504th
+     - 33rd to 37th
+   * - Initial words written (the RAM's write strobe)
+     - from the 37th to 41st, to the 505th to 509th
    * - ``in_ready`` rises, with no transfer open as the reset ends
-     - 505th or 506th
+     - 504th to 508th
    * - ``in_ready`` rises, with a set committed while ``rst_n`` was low, its
        ``COMMAND`` data word at least half a cycle of ``ring_clk`` before
        ``rst_n`` rose
-     - 517th to 522nd (set taken on the 28th to 33rd)
+     - 516th to 522nd (set taken on the 28th to 34th)
 
 The core asks for a set once its reset has ended, and the ring side answers
 with the committed set as it then stands. A request that was open when the
 reset ended can hold an older set, so the core acknowledges every request
 that it sees in its first seven cycles without taking it, and takes the set
-that the ring side then sends again. This costs about 15 edges when a set
+that the ring side then sends again. This costs about 12 edges when a set
 was committed while ``rst_n`` was low. A set whose ``COMMAND`` data word
-lands before ``rst_n`` rises is therefore the first set the core takes
-(``tests/resets/reset_edges.sh`` measures the edges above).
+lands before ``rst_n`` rises is therefore the first set the core takes.
+``tests/resets/reset_phase.sh`` measures the ranges above over 64 points of
+the ``ring_clk`` period and, for the committed row, 64 leads of the data
+word from 28 to 160 ns; ``tests/resets/reset_edges.sh`` measures one phase.
 
 A carrier taken on the edge where ``in_ready`` falls is lost with the others
 that were not delivered. While the core is in reset a committed set cannot be

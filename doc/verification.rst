@@ -329,6 +329,12 @@ by two short simulations of the whole block, all in CI.
        transfer open, after commits landing 0.5 to 8.5 ring cycles before
        ``rst_n`` rises, and after a commit just before ``rst_n`` falls
        followed by one during the reset.
+   * - ``tests/resets/reset_phase.sh`` (``make reset-phase``)
+     - The whole block: the ranges of the core-reset table on the Sequencer
+       page over the phase of ``ring_clk``, 64 releases of ``rst_n`` one
+       cycle of ``clk`` apart with nothing committed, and 64 with a commit
+       whose data word lands 28 to 160 ns before ``rst_n`` rises; the first
+       set taken, and one write of every group.
    * - ``tests/resets/latency.sh`` (``make latency``)
      - The whole block, carriers at full rate, ``out_ready`` high: take wait
        and take-to-leave latency within 600 cycles around one

@@ -298,9 +298,9 @@ It checks that the committed cases match the model, runs the model's
 self-checks, the engine's unit test, the lane proof against release 1.0's
 lane (`make lane-proof`, SymbiYosys), the unit tests of the ring node, the
 configuration and status crossings and the sequencer with the core
-configuration, two short simulations of the whole block that time the core
-reset and the carrier latency around re-initialisations (`make
-reset-edges`, `make latency`), one that reads the status registers after a
+configuration, three short simulations of the whole block that time the core
+reset, at one phase and over the phase of `ring_clk`, and the carrier latency around re-initialisations (`make
+reset-edges`, `make reset-phase`, `make latency`), one that reads the status registers after a
 core reset with `ring_clk` stopped (`make stopped-ring`), checks that the two kits' design files differ
 only under `rtl/KIT` and `constraints/KIT` (`scripts/check_kit_files.py`),
 runs `signoff run --only lock,design,bench,coverage,mutants` on `ccic` and
@@ -393,7 +393,7 @@ Other targets:
 | `make cells-by-unit`, `make cell-breakdown` | cells by unit from hierarchical synthesis; placed cells by origin |
 | `make cases` | the test cases from the model |
 | `make engine-test`, `make unit-test` | the engine's bit-exact unit test; the unit tests of the ring node, the two crossings and the sequencer with the core configuration (both in CI) |
-| `make reset-edges`, `make latency`, `make stopped-ring` | the whole block's core-reset timing and first set after a reset; take wait and latency around re-initialisations; status reads after a core reset with `ring_clk` stopped (all three in CI) |
+| `make reset-edges`, `make reset-phase`, `make latency`, `make stopped-ring` | the whole block's core-reset timing and first set after a reset, at one phase and over the phase of `ring_clk`; take wait and latency around re-initialisations; status reads after a core reset with `ring_clk` stopped (all four in CI) |
 | `make cold-start-sweep` | the cold starts of the four reset runs over 200 start states each (in CI) |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
