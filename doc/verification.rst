@@ -609,7 +609,18 @@ without reset and the RAMs start random. Icarus is too slow for the whole
 workload (about 45 cycles a second), so the first 100 carriers of each
 netlist also run in Icarus with the kit's own models and four-state values,
 which checks the Verilator models against the kit's. Unknown values are only
-checked in that part.
+checked in that part. There, flops without a synchronous reset start
+unknown, and each flop that Yosys names as one with a synchronous reset
+(``$_SDFF...``) gets a random start value on its D net while both resets are
+held at the start (``scripts/netlist_match/sync_reset_start.py``). Synthesis
+folds such a reset into the logic ahead of the flop, and a four-state
+simulator cannot always resolve that logic while the flop is unknown: in
+the IHP netlist of e73939c's RTL, ``u_input.read_pointer`` takes
+``~((Q & a) | (~Q & ~b))`` with ``a`` = 1 and ``b`` = 0 during the reset,
+which is 0 for either value of Q but unknown in Icarus, so the flop stayed
+unknown, an unknown ``in_ready`` followed two carriers later, and the run
+stalled. The start values model the flop's power-up state; the netlist's own
+reset logic must still take it to its reset value.
 
 The bench itself on the synthesized and final netlists is the sign-off's
 ``gatesim`` check.

@@ -4,6 +4,12 @@
 # Passes on build/ccic_ihp/synth.v against build/ccic/synth.v and against a
 # netlist written from build/ccic/4_repair.odb, in about 6 to 7 minutes.
 #
+# Verilator runs the whole workload with random start values in every flop
+# and RAM word. Icarus then runs the first carriers with the kits' own cell
+# and SRAM models and X: flops without a synchronous reset start at X, and
+# those with one get random start values (scripts/netlist_match/
+# sync_reset_start.py says why).
+#
 # Seen failing on bad input, each time with FAIL and exit 1:
 #   a copy of build/ccic/synth.v in which the a22oi that drives out_weight[5]
 #   drives a new net instead, inverted onto the port
@@ -19,6 +25,10 @@
 #   no build/ccic/final.v yet -> missing build/ccic/final.v
 #   NETLIST_MATCH_CARRIERS=300
 #     -> short run, only the first 300 of 11254 carriers were compared
+#   the IHP netlist of e73939c's RTL without the start values of
+#   sync_reset_start.py (run r9, before they were added)
+#     -> FAIL ihp: in Icarus, no output for 20000 cycles, 0 of 100 outputs
+#        seen, 2 carriers taken; u_input.read_pointer stays X through its reset
 
 set -u -o pipefail
 cd "$(dirname "$0")/.." || exit 1
@@ -54,11 +64,11 @@ ihp_sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$ihp_netlist" "$sky130_netlist" $cases/in.hex $cases/out.hex $cases/config.hex $cases/counts.hex \
     $helpers/netlist_match_tb.sv $helpers/kit_cells.v $helpers/sky130_sram.v $helpers/ihp_sram.v \
     "$sky130_lib" "$sky130_models/primitives.v" "$sky130_models/sky130_fd_sc_hd.v" "$sky130_sram" \
-    "$ihp_lib" "$ihp_models/sg13g2_udp.v" "$ihp_models/sg13g2_stdcell.v" \
+    $helpers/sync_reset_start.py "$ihp_lib" "$ihp_models/sg13g2_udp.v" "$ihp_models/sg13g2_stdcell.v" \
     "$ihp_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$ihp_sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"; do
   [ -f "$file" ] || fail "missing $file"
 done
-for tool in yosys verilator iverilog vvp timeout; do
+for tool in yosys verilator iverilog vvp timeout python3; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 [[ "$carriers" =~ ^[0-9]+$ && "$kit_carriers" =~ ^[0-9]+$ ]] || fail "carrier counts must be whole numbers"
@@ -157,8 +167,14 @@ run_netlist() {
   [ "$kit_carriers" -gt 0 ] || return 0
   mkdir -p "$dir/icarus"
   echo "netlist_match: $kit: first $kit_carriers carriers in Icarus with the kit's models"
-  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s netlist_match_tb -o "$dir/icarus/sim.vvp" \
-    $helpers/netlist_match_tb.sv "$@" "$netlist" >"$dir/icarus/compile.log" 2>&1
+  # Random start values for the flops with a synchronous reset (see
+  # sync_reset_start.py): a four-state simulator cannot take some of them out
+  # of X through the logic that synthesis folds their reset into
+  python3 $helpers/sync_reset_start.py "$netlist" "$dir/icarus/start.v" "$seed" >"$dir/icarus/start.log" 2>&1 \
+    || fail "$kit: $(tail -n 1 "$dir/icarus/start.log")"
+  echo "netlist_match: $kit: $(tail -n 1 "$dir/icarus/start.log")"
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s netlist_match_tb -s netlist_match_start -o "$dir/icarus/sim.vvp" \
+    $helpers/netlist_match_tb.sv "$dir/icarus/start.v" "$@" "$netlist" >"$dir/icarus/compile.log" 2>&1
   status=$?
   if [ $status -ne 0 ]; then
     grep -iv 'warning\|sorry' "$dir/icarus/compile.log" | head -n 5
@@ -171,6 +187,8 @@ run_netlist() {
   [ $status -eq 0 ] || fail "$kit: vvp exit $status, log in $dir/icarus/simulation.log"
   ! grep -q '^netlist_match: ERROR' "$dir/icarus/simulation.log" \
     || fail "$kit: in Icarus, $(grep -m 1 '^netlist_match: ERROR' "$dir/icarus/simulation.log" | sed 's/^netlist_match: ERROR //')"
+  grep -q '^netlist_match: start values given' "$dir/icarus/simulation.log" \
+    || fail "$kit: the Icarus run gave no start values"
   grep -q '^netlist_match: finished' "$dir/icarus/simulation.log" || fail "$kit: the Icarus run did not finish"
   head -n "$kit_carriers" "$out/expected.hex" >"$dir/icarus/expected.hex"
   compare "$kit in Icarus against out.hex" "$dir/icarus/stream.hex" "$dir/icarus/expected.hex"
