@@ -1395,8 +1395,9 @@ sequencer and the engine were read.
      - page: the status registers clear while ``ring_clk`` runs; the
        stopped case and its five edges are stated on the interface page
      - ``make stopped-ring`` (in CI): the ring stopped in each of the six
-       handshake states, 288 reads, old figures up to a header on edge 4
-       and none from edge 5; restarts 1 us after ``rst_n`` rises only
+       handshake states, restarted 1 us after ``rst_n`` rises (old figures
+       up to a header on edge 4 and none from edge 5) and 5 ns after it
+       (up to edge 10, none from edge 11), 360 reads each
    * - V6
      - Pages and the sign-off comment said that each reset pin is sampled
        only on its own clock and that test mode bypasses the synchronisers.

@@ -297,12 +297,17 @@ when it fell.
 
 If ``ring_clk`` is stopped through a whole core reset, the ring side never
 sees the reset, and the registers keep the figures of before it. When
-``ring_clk`` restarts at least 1 us after ``rst_n`` rises, a read whose
+``ring_clk`` restarts 300 ns or more after ``rst_n`` rises, a read whose
 header this node samples on the fifth rising edge of ``ring_clk`` after the
-restart, or later, returns the figures after the reset. A read sampled on
-one of the first four edges can return the old figures, so start the first
-status read no earlier than the fifth edge. A restart sooner after ``rst_n``
-rises has not been simulated.
+restart, or later, returns the figures after the reset; a read sampled on
+one of the first four edges can return the old figures. A sooner restart
+waits for the core's first figures after its reset: with restarts 5, 100
+and 200 ns after the rise, the old figures were read up to a header on
+edge 10, 8 and 6. So start the first status read no earlier than the fifth
+edge, or the eleventh when ``ring_clk`` may restart sooner than 300 ns
+after ``rst_n`` rises. (Restarts simulated: 5 ns and 1 us in
+``make stopped-ring``, and 10 to 600 ns in a sweep of the same bench,
+``runs/repair-1.rst``, Restart of a stopped ring_clk.)
 
 The upper bound of lambda is the highest ``LAMBDA`` at which one update with
 no signal on a branch still raises every diagonal code below the top code.

@@ -344,10 +344,12 @@ by two short simulations of the whole block, all in CI.
        re-initialise (1,066 measured).
    * - ``tests/resets/stopped_ring.sh`` (``make stopped-ring``)
      - The whole block, with ``ring_clk`` stopped in each of the six states
-       of the status handshake's ring side while ``rst_n`` is pulsed and
+       of the status handshake's ring side while ``rst_n`` is pulsed, and
        restarted 1 us after ``rst_n`` rises: every status read with its
        header on edge 5 or later returns the reset figures, and the last
-       read of the old figures has its header on edge 4 (288 reads).
+       read of the old figures has its header on edge 4 (360 reads);
+       restarted 5 ns after the rise: the same from edge 11, the last old
+       read on edge 10 (360 reads).
 
 The engine's unit test holds ``CLAMPS`` to the model on diagonals that round
 exactly onto 0xFFFF without a clamp, beside diagonals already there, and on

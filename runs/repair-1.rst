@@ -207,3 +207,63 @@ pending, ``u_sequencer.head_applied`` 0, the configuration crossing idle):
 an X reaches the input stage's count, through ``pop`` or ``push``, once
 the first two carriers are in. Its source was not found, so the row stands
 in ``signoff/pending`` and main's head is not signed off. The release run (``--release``) was not run.
+
+Cause of the netlist_match miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IHP netlist of e73939c's RTL (``make ihp-synth`` on the head, 78,949
+cells) was run again in Icarus with the testbench of
+``scripts/netlist_match`` and a VCD of the whole block, outside the
+project. ``in_ready`` turns X at cycle 1,231, after two carriers are taken.
+The VCD shows ``u_input.read_pointer`` at X from time zero, through the
+power-up reset and the core reset before the stream. Its D pin is
+``a21oi(Q, a, nor(Q, b))``, that is ``~((Q & a) | (~Q & ~b))``, and the
+VCD gives ``a`` = 1 and ``b`` = 0 at 500 ns and at 8.65 us, both inside a
+reset: D is 0 for either value of Q, but Icarus evaluates it to X while Q
+is X, so the flop never leaves X. Once carriers arrive the input stage's
+head selection, then the sequencer's lists and ``pop``, turn X. Release
+1.1's netlist mapped that logic otherwise. The Verilator run, which starts
+every flop at a random value, matches all outputs, as in r9.
+
+The Icarus run now gives every flop that Yosys named with a synchronous
+reset (``$_SDFF...``, 836 D nets in the IHP netlist) a random start value
+on its D net from 200 to 260 ns, while both resets are held, and leaves the
+rest at X (``scripts/netlist_match/sync_reset_start.py``, 5e4aa63). On the
+head's IHP and sky130 synthesis netlists the script then passes in 531 s:
+both Verilator streams and both Icarus runs of 100 carriers match
+``out.hex``, and the two streams match each other.
+
+Restart of a stopped ring_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review row V5 left restarts of ``ring_clk`` sooner than 1 us after
+``rst_n`` rises unsimulated. ``tests/resets/stopped_ring_tb.sv`` takes the
+restart delay and the expected edge of the reset figures as plusargs, and
+a sweep of the delay (all six handshake states, 360 reads each) gave the
+last header that read the old figures:
+
+.. list-table:: Restart of ``ring_clk`` after ``rst_n`` rises
+   :header-rows: 1
+
+   * - Restart after the rise
+     - Last read of old figures
+   * - 5 ns, 10 ns
+     - header on edge 10
+   * - 50 ns
+     - edge 9
+   * - 100 ns
+     - edge 8
+   * - 150 ns
+     - edge 7
+   * - 200 ns
+     - edge 6
+   * - 250 ns
+     - edge 5
+   * - 280, 300, 350, 450, 500, 600 ns, 1 us
+     - edge 4
+
+At 400 ns the bench did not reach handshake state 100 within 16 ring
+cycles before the stop (10 failures of its own set-up), so that delay is
+not counted. At 0 ns, with ``ring_clk`` rising together with ``rst_n``,
+five reads on edge 1 lost their header in the bench, which was not looked
+into. ``make stopped-ring`` runs the 1 us and 5 ns cases.

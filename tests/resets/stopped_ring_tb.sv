@@ -6,11 +6,11 @@ module stopped_ring_tb;
   // Group 0 of limits_zero_x first clamps a diagonal on its 70th carrier
   localparam int PAIRS = 72;
   localparam int ERROR_CARRIERS = 3;
-  localparam int LAST_HEADER = 12;
+  localparam int LAST_HEADER = 15;
 
   // The core sends its first snapshot about 35 cycles after rst_n rises and then waits for the
-  // ring side, so any restart after that sees the same edges
-  localparam realtime RESTART_DELAY = 1000.0;
+  // ring side, so any restart after that sees the same edges. +restart=NS restarts sooner.
+  realtime RESTART_DELAY = 1000.0;
   localparam logic [15:0] READ_FILLER = 16'hA5A5;
   localparam logic [7:0] STATUS_REGISTERS [4] = '{REG_STATUS, REG_ERRORS, REG_CLAMPS, REG_UCLAMPS};
   localparam string STATUS_NAMES [4] = '{"STATUS", "ERRORS", "CLAMPS", "UCLAMPS"};
@@ -22,7 +22,8 @@ module stopped_ring_tb;
   // figures. The worst case is the ring side frozen just after a take. The old request must then
   // fall and the acknowledge follow before the new request crosses, so the take comes on the
   // sixth edge, and a read samples ring_status on the edge after its header's.
-  localparam int FRESH_EDGE = 5;
+  // +fresh=N gives the edge for a restart sooner than the first snapshot.
+  int FRESH_EDGE = 5;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -322,6 +323,10 @@ module stopped_ring_tb;
     int earliest_change;
     int latest_change;
 
+    void'($value$plusargs("restart=%f", RESTART_DELAY));
+    void'($value$plusargs("fresh=%d", FRESH_EDGE));
+    $display("stopped_ring_tb: restarts %.0f ns after rst_n rises, reset figures expected from a header on edge %0d",
+             RESTART_DELAY, FRESH_EDGE);
     pick_rows();
 
     // Commit the lambda of limits_zero_x, which its clamps need

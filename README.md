@@ -231,8 +231,6 @@ of the sign-off):
 - r9 is one make continued across commits from its ECO stage, not one
   untouched run on a clean clone of one commit; a fresh `make signoff` of
   this head on an empty build folder has not been run.
-- Review row V5's restart sooner than 1 us after `rst_n` rises is not
-  simulated (`make stopped-ring` covers later restarts).
 
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
