@@ -357,17 +357,33 @@ passed:
    netlist_match: sky130 stream against the IHP stream, all 11254 outputs match
    netlist_match: PASS
 
-On the RTL of e73939c (run r9) the script fails. The reference netlist's
-Verilator run gives every output, but its Icarus run stops after two
-carriers, and the sky130 final netlist is not reached:
+On the RTL of e73939c, in run r9, the script failed. The reference netlist's
+Verilator run gave every output, but its Icarus run stopped after two
+carriers, and the sky130 final netlist was not reached:
 
 .. code-block:: text
 
    netlist_match: ihp stream against out.hex, all 11254 outputs match
    netlist_match: FAIL ihp: in Icarus, no output for 20000 cycles, 0 of 100 outputs seen, 2 carriers taken
 
-Its cause has not been found, so bit-identical outputs of the two kits are
-not shown for e73939c's RTL.
+The cause is the Icarus run's four-state evaluation, not the netlist:
+``u_input.read_pointer`` has a synchronous reset that synthesis folds into
+``~((Q & a) | (~Q & ~b))`` ahead of its D pin. During a reset ``a`` is 1
+and ``b`` is 0, so D is 0 for either value of Q, but Icarus gives X while Q
+is X, and the flop stays X through every reset. The script's Icarus run
+now gives each flop with a synchronous reset a random start value while
+the resets are held (verification page, Netlist checks). In run r10, on
+the reference netlist and the sky130 final netlist of e73939c's RTL, it
+passes:
+
+.. code-block:: text
+
+   netlist_match: ihp stream against out.hex, all 11254 outputs match
+   netlist_match: ihp in Icarus against out.hex, all 100 outputs match
+   netlist_match: sky130 stream against out.hex, all 11254 outputs match
+   netlist_match: sky130 in Icarus against out.hex, all 100 outputs match
+   netlist_match: sky130 stream against the IHP stream, all 11254 outputs match
+   netlist_match: PASS
 
 Sign-off checks
 ---------------

@@ -741,3 +741,14 @@ standard-cell area as placed.
      - 0 (DRC and LVS clean)
      - 0.889
      - :doc:`repair-1`
+   * - r10
+     - 0e86771 (RTL, constraints and flow of e73939c)
+     - ``make signoff THREADS=8`` from an empty build folder, one make; sign-off: SIGNOFF PASS (29 passed), all seven own scripts pass
+     - 80,198 (76,518)
+     - +0.105
+     - 0.00
+     - +0.071
+     - 0
+     - 0 (DRC and LVS clean)
+     - 0.889
+     - :doc:`repair-1`

@@ -267,3 +267,59 @@ cycles before the stop (10 failures of its own set-up), so that delay is
 not counted. At 0 ns, with ``ring_clk`` rising together with ``rst_n``,
 five reads on edge 1 lost their header in the bench, which was not looked
 into. ``make stopped-ring`` runs the 1 us and 5 ns cases.
+
+Run r10
+~~~~~~~
+
+r10 is ``make signoff THREADS=8 VIEW_RUN=r10 SIGNOFF_RECORD=--record`` in
+the project's checkout of 0e86771 with an empty build folder, one make
+from 15:32 to 20:16. Commits 11be60e, 5e4aa63 and 735a904 landed while it
+ran: tests, documents and ``scripts/netlist_match*``, nothing that a stage
+reads, so every stage ran on e73939c's RTL, constraints and flow; the own
+scripts at the end were 735a904's. ``.ci/run`` of 5e4aa63 (10.6 minutes)
+and the short simulations of this record shared the machine with the
+placement and global routing.
+
+Stage times: placement 1,303 s, repair 794 s, tree 457 s, global routing
+2,586 s, detailed routing 2,683 s (0 markers), first ECO round 1,837 s in
+its second session after a ``DRT-1231`` stop in the first (108 cells,
+359 nets with the stopped pin's ``net50486``, 0 markers, antennas repaired
+in two rounds), second ECO round 803 s. Every slack figure of the stage
+table of r9 came out the same, to the last digit printed: +0.101 ns at
+the repair, +0.066 ns after the tree, +0.045 ns at global routing,
+-0.006 ns extracted before the ECO, +0.106 ns and hold +0.073 ns on the
+final database.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PARTIAL ccic_ihp (not signed off): 7 passed; not run: gatesim, equiv, rtl, ...
+   signoff: four_state PASS
+   signoff: scan_shift PASS
+   signoff: insertion_delay PASS
+   signoff: utilization PASS
+   signoff: netlist_match PASS
+   signoff: check_kit_files PASS
+   signoff: check_timing_model PASS
+
+``lock`` passed (3 of 3). The sign-off's figures equal r9's:
+``runs/signoff.csv`` written with ``--record`` is unchanged byte for byte,
+and the picture that ``flow/images.py`` draws from r10's final database is
+the committed ``doc/images/routed.png`` byte for byte. Figures read from
+r10's report that r9's record did not give: hold +0.287 ns at ss and
++0.129 ns at tt (func), clock-pin slew at tt 132 ps, port-register skew
+0.147 ns at worst, coverage 99.69% of lines and 97.39% of branches. The
+IHP reference netlist is the file of r9 and of a ``make ihp-synth`` of the
+head at 4 threads (SHA-256 957a3a9a...).
+
+``netlist_match`` on r10's IHP reference netlist and sky130 final netlist
+(463 s):
+
+.. code-block:: text
+
+   netlist_match: ihp stream against out.hex, all 11254 outputs match
+   netlist_match: ihp in Icarus against out.hex, all 100 outputs match
+   netlist_match: sky130 stream against out.hex, all 11254 outputs match
+   netlist_match: sky130 in Icarus against out.hex, all 100 outputs match
+   netlist_match: sky130 stream against the IHP stream, all 11254 outputs match
+   netlist_match: PASS

@@ -12,7 +12,8 @@ and takes one carrier every 14 cycles.
 ![Routed layout of ccic, run r9](doc/images/routed.png)
 
 The picture shows the routed layout of run r9 (RTL of e73939c, drawn by
-`flow/images.py` from r9's final database): the engine in the middle, the
+`flow/images.py` from r9's final database; r10's final database gives the
+same file byte for byte): the engine in the middle, the
 carrier input pins over 600 um at the middle of the north edge, the two
 2 x 2 groups of SRAMs (purple) with the capture and write registers in the
 channel between their rows, and the met5 straps. Fill and decap cells are
@@ -20,9 +21,12 @@ left out of the picture.
 
 ## Status
 
-**Release 1.1 (run r6, commit c22a916) is the signed-off release. main's
-head gives `SIGNOFF PASS ccic` in run r9 on the RTL of e73939c, but one own
-script, `netlist_match`, fails there, so main's head is not signed off.**
+**main's head is signed off: run r10, one `make signoff` from an empty
+build folder on the RTL, constraints and flow of e73939c (unchanged since),
+gives `SIGNOFF PASS ccic: 29 passed`, the IHP reference passes its 7
+checks, and all seven own scripts pass, so `make signoff` exits with 0.
+Release 1.1 (run r6, commit c22a916) is the last release whose release run
+(`--release`) has passed.**
 
 The commits after c22a916 change the netlist twice. 77b43d1 registers the
 engine's clock-gate enables a cycle ahead (design review H1), with a proof
@@ -33,8 +37,9 @@ ports (`runs/repair-1.rst`):
 - a set that lands while an `in_first` carrier re-initialises no longer
   applies to that same carrier, and sets that keep landing no longer
   restart the re-initialisation (a head carrier takes one apply at most);
-- the first set that the core takes after its reset is the last one
-  committed, not one from a request that the reset cut;
+- the first set that the core takes after its reset is the committed set
+  as it stands when the ring node answers, not one from a request that the
+  reset cut;
 - `STATUS`, `ERRORS`, `CLAMPS` and `UCLAMPS` read the reset figures while
   the core is in reset;
 - `CLAMPS` counts a diagonal that rounds exactly onto a bound of the code.
@@ -43,32 +48,37 @@ Each repair has a unit or whole-block test that fails on the RTL before it
 and passes after it (`doc/verification.rst`, Crossings, configuration and
 reset timing).
 
-Run r9 is `make signoff THREADS=8 VIEW_RUN=r9 SIGNOFF_RECORD=--record`,
-started on a clean clone of e73939c with an empty build folder. Its first
-start reached the first ECO round, where the route stopped on a pin without
-access point (`DRT-1231`). The make was continued in the same build folder
-on later commits, whose changes before the ECO are documents and tests
-only, so its checksums kept synthesis to detailed routing (3 hours 20
-minutes from the ECO to the end), and the ECO ran
-again with the script of e2e6d16: it starts a round again in a new session
-with the stopped pin's net routed too (`runs/repair-1.rst`, ECO route after
-a stop). The sign-off ends in `SIGNOFF PASS ccic: 28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record` (`lock` found no
-lock folder beside the clone to compare `signoff/` with), the IHP reference passes its 6
-checks (SIGNOFF PARTIAL, since it has no layout), and six of the seven own
-scripts pass. `netlist_match` fails: the IHP netlist matches all 11,254
-workload outputs in Verilator, but its Icarus run with the kit's cell models
-stalls after 2 of its first 100 carriers, and the script stops before the
-sky130 final netlist is simulated. In that run `in_ready` reads X once the
-first two carriers are in, and the X's source was not found; the row stands
-in `signoff/pending` (`runs/repair-1.rst`, Sign-off of r9). The IHP
-reference netlist of r9 is the same file (SHA-256) as that of
-`make ihp-synth` on a clean clone of e2e6d16 (`doc/ihp_reference.rst`).
-The release run (`--release`) was not run on r9's build, so no release 1.2
-is made.
+Run r9 (`runs/repair-1.rst`, Run r9) laid out the same RTL first; it was
+continued across commits from its ECO stage, and its `netlist_match` failed
+(end of the next paragraph).
 
-Every figure in the targets table below comes from r9 unless its row names
-another run; `runs/signoff.csv` is r9's. Release 1.0 was run r1 (sign-off
+Run r10 is `make signoff THREADS=8 VIEW_RUN=r10 SIGNOFF_RECORD=--record`
+in the project's checkout of 0e86771 with an empty build folder, started at
+15:32 and ended at 20:16 (4 hours 44 minutes; CI and short simulations
+shared the machine for part of it). Commits 11be60e to 735a904 landed
+while it ran; they change tests, documents and `scripts/netlist_match*`,
+nothing under `rtl/`, `constraints/` or `flow/`, and the own scripts at
+the end of the run were those of 735a904. Later commits change documents
+only.
+The ECO's first round stopped once on a pin without access point
+(`DRT-1231`) and ran again in a new session with that pin's net routed too
+(`runs/repair-1.rst`, ECO route after a stop). The sign-off ends in
+`SIGNOFF PASS ccic: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, `lock` included; the IHP reference ends in SIGNOFF
+PARTIAL with 7 passed (it has no layout), and `four_state`, `scan_shift`,
+`insertion_delay`, `utilization`, `netlist_match`, `check_kit_files` and
+`check_timing_model` pass. r10 repeats run r9, which had been continued
+across commits from its ECO stage: every figure that both runs report is
+the same, `runs/signoff.csv` written by r10 equals r9's byte for byte, the
+routed picture drawn from r10's final database equals r9's, and the IHP
+reference netlist is the same file (SHA-256 957a3a9a...). In r9
+`netlist_match` had failed: its Icarus run could not take a flop with a
+synchronous reset out of X, which the script now handles by giving such
+flops random start values (`runs/repair-1.rst`, Cause of the netlist_match
+miss).
+
+Every figure in the targets table below comes from r10 unless its row names
+another run; `runs/signoff.csv` is r10's. Release 1.0 was run r1 (sign-off
 at 5fe10fd, `SIGNOFF OPEN ccic: 26 passed; open: antenna, slack,
 electrical`).
 
@@ -96,7 +106,7 @@ To rebuild release 1.1, check out c22a916 in a clean clone with an empty
 build folder and run `make signoff THREADS=8`. Run r8 rebuilt its stages so
 and wrote r6's placement byte for byte (MD5 a18fff25...).
 
-| Figure at ss (hold at ff) | r1 (release 1.0) | r3 | r4 | r6 (release 1.1) | r9 (head) |
+| Figure at ss (hold at ff) | r1 (release 1.0) | r3 | r4 | r6 (release 1.1) | r9 and r10 (head) |
 |---|---|---|---|---|---|
 | Setup | -0.335 ns, 43 endpoints | -0.051 ns, 1 endpoint | +0.146 ns | +0.129 ns | +0.105 ns |
 | Hold | +0.048 ns | +0.050 ns | +0.070 ns | +0.061 ns | +0.071 ns |
@@ -104,7 +114,7 @@ and wrote r6's placement byte for byte (MD5 a18fff25...).
 | Pins over the 0.75 ns slew limit | 24 | 6 (taps of column 5, 0.784 ns) | 0 | 0 | 0 |
 | `clk` latest sink, spread | 3.937 ns, 1.668 ns | 3.189 ns, 0.758 ns | 2.962 ns, 0.564 ns | 2.943 ns, 0.501 ns | 2.903 ns, 0.452 ns |
 | `ring_clk` latest sink | 3.535 ns | 3.786 ns | 3.774 ns | 3.775 ns | 3.576 ns |
-| Sign-off verdict | OPEN (antenna, slack, electrical) | OPEN (slack, electrical) | FAIL (the pending rows of slack and electrical, under which nothing failed) | PASS (29 passed) | PASS (28 passed, lock not applicable) |
+| Sign-off verdict | OPEN (antenna, slack, electrical) | OPEN (slack, electrical) | FAIL (the pending rows of slack and electrical, under which nothing failed) | PASS (29 passed) | r9: PASS (28 passed, lock not applicable); r10: PASS (29 passed) |
 
 r4 (a clean clone of 7482be6) met every limit of the sign-off and every
 own script, but its pending list still held the rows of r3's setup and slew
@@ -121,29 +131,29 @@ of the release run at ss and ff in `runs/release-1.1-paths.txt`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS +0.105 ns (from `u_engine.view_slot[15]` into lane 1's first stage, `runs/repair-1-paths.txt`) | r9, e73939c |
-| Hold | no violation at any corner | met: +0.071 ns at ff, both modes (tt and ss not read for r9; r6: +0.152 and +0.411 ns) | r9, e73939c |
-| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r9 |
-| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,198 synthesized (76,518 logic cells with 8,259 flip-flops, 3,678 buffers, 2 ties); 107,235 in the final layout, taps, decap and fill aside | r9, e73939c |
+| Core clock at ss, 1.60 V, 100 C | 12.304 ns | setup WNS +0.105 ns (from `u_engine.view_slot[15]` into lane 1's first stage, `runs/repair-1-paths.txt`) | r10, e73939c |
+| Hold | no violation at any corner | met: +0.071 ns at ff, +0.129 ns at tt, +0.287 ns at ss (func mode) | r10, e73939c |
+| Throughput | 78,638 cycles a symbol | 78,638 (RTL, both kits) | sign-off `bench`, r10 |
+| Standard cells | plan corrected to the freeze's 79,465 (mission estimate about 37,000) | 80,198 synthesized (76,518 logic cells with 8,259 flip-flops, 3,678 buffers, 2 ties); 107,235 in the final layout, taps, decap and fill aside | r10, e73939c |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | floorplan |
-| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; the engine unit test passes | sign-off `bench`, `gatesim`, r9; `make cold-start-sweep`, `make engine-test` in CI |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage passes (3 of 3 items; r6's percentages were 99.68% of lines and 97.22% of branches, r9's were not read); mutants 26 of 30, 19 of 20 (survivors in `doc/verification.rst`, Coverage and mutants) | sign-off `coverage`, `mutants`, r9 |
-| IHP and sky130 netlists bit-identical | whole workload | not met in r9: `netlist_match: FAIL` (the IHP netlist matches all 11,254 outputs in Verilator, its Icarus run stalls after 2 carriers, the sky130 final netlist was not simulated); r6: PASS, all 11,254 outputs | `make signoff`, r9 |
+| Bit-exact to the reference model | every output | 16 of 16 bench items on the RTL of both kits, 24 of 24 gate-level runs on the synthesized and final netlists; cold starts pass for 200 of 200 start states in each reset run; the engine unit test passes | sign-off `bench`, `gatesim`, r10; `make cold-start-sweep`, `make engine-test` in CI |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage passes: 99.69% of lines, 97.39% of branches; mutants 26 of 30, 19 of 20 (survivors in `doc/verification.rst`, Coverage and mutants) | sign-off `coverage`, `mutants`, r10 |
+| IHP and sky130 netlists bit-identical | whole workload | met: `netlist_match: PASS`, all 11,254 outputs of the IHP reference netlist and the sky130 final netlist equal the model's and each other's in Verilator, and the first 100 in Icarus with each kit's models | `make signoff`, r10 |
 | Accuracy against floating-point MVDR | within 0.5 dB | within 0.01 dB at 0 to 40 dB; 0.73 dB with u saturated at 46 dB on one branch, so the accuracy run ends FAIL | `model/ccic_accuracy.py`, 6dccae9 |
-| Utilization | 46% at the floorplan | 46.14% at the floorplan, 52.06% on the final layout | `make signoff`, r9 |
-| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page); spread within the stage budget's 0.6 ns | clk 2.903 ns at ss, spread 0.452 ns (2.451 to 2.903 ns), so `make insertion-delay` passes; 1.620 ns at tt, 1.086 ns at ff; ring_clk 3.576 ns at ss; largest tree slew 0.587 ns at ss (`clk_column_9s/A`) | `make signoff`, r9 |
-| Clock-pin slew at tt | at most 150 ps | met (sign-off `clocks`, 16 of 16 items, r9; its figure was not read, r6: 147 ps) | sign-off `clocks`, r9 |
-| Port-register skew | at most 0.5 ns | met (sign-off `clocks`, r9; figures not read, r6: 0.183 ns at ss) | sign-off `clocks`, r9 |
-| Slew and capacitance | Liberty's and 0.75 ns | met at every corner and mode (sign-off `electrical`, 19 of 19 items); largest clock-tree slew 0.587 ns at ss | sign-off `electrical`, r9 |
-| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r9 |
-| Antennas | none | none | sign-off `antenna`, r9 |
-| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.45% on VDD, 1.53% on VSS (24.4 mV) | sign-off `ir`, r9 |
-| Power at ss on the workload | | 133.9 mW (the SRAMs' share is an estimate: typical-only SRAM model) | sign-off `power`, r9 |
-| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 25,729 compare points rest on 20,000 random cycles rather than a proof | sign-off, r9 |
-| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r9 |
-| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r9 |
-| Timing models against flat timing | within 0.050 ns at ss, tt and ff | `check_timing_model: PASS` at ss, tt and ff | `make signoff`, r6 |
-| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | `check_kit_files: PASS` | `make signoff`, r6 |
+| Utilization | 46% at the floorplan | 46.14% at the floorplan, 52.06% on the final layout | `make signoff`, r10 |
+| Core clock insertion delay | at most 3.5 ns at ss (ring_clk 5.0 ns, derived in the floorplan page); spread within the stage budget's 0.6 ns | clk 2.903 ns at ss, spread 0.452 ns (2.451 to 2.903 ns), so `make insertion-delay` passes; 1.620 ns at tt, 1.086 ns at ff; ring_clk 3.576 ns at ss; largest tree slew 0.587 ns at ss (`clk_column_9s/A`) | `make signoff`, r10 |
+| Clock-pin slew at tt | at most 150 ps | met: 132 ps (sign-off `clocks`, 16 of 16 items) | sign-off `clocks`, r10 |
+| Port-register skew | at most 0.5 ns | met: 0.147 ns at worst (sign-off `clocks`) | sign-off `clocks`, r10 |
+| Slew and capacitance | Liberty's and 0.75 ns | met at every corner and mode (sign-off `electrical`, 19 of 19 items); largest clock-tree slew 0.587 ns at ss | sign-off `electrical`, r10 |
+| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC errors, LVS passes | sign-off `routing`, `drc`, `lvs`, r10 |
+| Antennas | none | none | sign-off `antenna`, r10 |
+| Static IR drop | at most 3% a rail at ss, fed at the met5 strap ends | 1.45% on VDD, 1.53% on VSS (24.4 mV) | sign-off `ir`, r10 |
+| Power at ss on the workload | | 133.9 mW (the SRAMs' share is an estimate: typical-only SRAM model) | sign-off `power`, r10 |
+| Proof of the final netlist | against the synthesized netlist and the RTL | both pass (`equiv`, `rtl`); 76 of 25,729 compare points rest on 20,000 random cycles rather than a proof | sign-off, r10 |
+| No control output unknown after reset | four-state simulation | `four_state: PASS` | `make signoff`, r10 |
+| Scan shift through every chain | all eight chains | `scan_shift: PASS` | `make signoff`, r10 |
+| Timing models against flat timing | within 0.050 ns at ss, tt and ff | `check_timing_model: PASS` at ss, tt and ff | `make signoff`, r10 |
+| Files that differ between kits | only `rtl/KIT` and `constraints/KIT` | `check_kit_files: PASS` | `make signoff`, r10 |
 
 ## What is closed and what is open
 
@@ -160,8 +170,8 @@ Closed:
   `ring_rst_n` low, so both resets may be released together at their
   minimum lengths (ee73d5a). The ring run's cold start, which failed for 16
   of 200 start states, passes for all 200, as do the other three reset runs.
-- Coverage (99.68% of lines, 97.22% of branches in r6; passed in r9) and mutants (26 of
-  30, 19 of 20 in r6 and r9); of the five survivors (four over all modules, one in
+- Coverage (99.69% of lines, 97.39% of branches in r10) and mutants (26 of
+  30, 19 of 20 in r6, r9 and r10); of the five survivors (four over all modules, one in
   control logic) four are argued equivalent and one is caught by the engine
   unit test and the lane proof (`doc/verification.rst`).
 - The register-pairing proof of the final netlist against the RTL (`rtl`)
@@ -170,7 +180,7 @@ Closed:
   the clock tree (every sink six cells below the port, `clk` within 3.5 ns
   and its spread within 0.6 ns), port-register skew, routing, DRC, LVS,
   antennas, parasitics, IR drop, crossings and every constraint check of
-  the sign-off (r6, and r9 on main's head).
+  the sign-off (r6, and r10 on main's head).
 - Setup, the clock spread and slew, each open since release 1.0, closed at
   their causes: a tree of six levels built and balanced by the flow's own
   stage, its wire RC fitted by area, diodes at the tree's inputs, two
@@ -183,8 +193,7 @@ Closed:
   and T33 are done.
 - The review of release 1.1 (design review, H1 to H5) and of the changes
   that followed (U1 to U12): the engine's registered clock-gate enables
-  (H1) with their proof and assertions, built and routed in trial c2 but
-  not yet signed off; the synthesis comment (H3); the earlier stimulus of
+  (H1) with their proof and assertions, signed off in r10; the synthesis comment (H3); the earlier stimulus of
   `limits_zero_x` measured on the model (H4); the power split of release
   1.1 (H5, run r8). Three mappings for fewer cells were placed and
   measured (H2), and none is taken.
@@ -201,36 +210,38 @@ Closed:
 - The hand-off views (`make views`) and the integration notes
   (`doc/integration.rst`); the timing models are checked against flat
   timing of the block in the sign-off run.
-- All seven own scripts pass on r6 (and on r4), six of them on r9, and `make signoff`
-  completes whole on this machine at 8 threads.
-- `runs/signoff.csv` renewed from r9 with `--record`.
+- All seven own scripts pass on r10 (and on r6 and r4), and `make signoff`
+  completes whole on this machine at 8 threads (r10: 4 hours 44 minutes).
+- `netlist_match`: r9's miss came from the Icarus run, which could not take
+  a flop with a synchronous reset out of X; with random start values for
+  such flops the script passes on r10's netlists (`runs/repair-1.rst`,
+  Cause of the netlist_match miss).
+- `runs/signoff.csv` written by r10 with `--record` (equal to r9's).
+- The core-reset table of the sequencer page over the phase of `ring_clk`
+  (`make reset-phase`, in CI), and the status reads after a restart of a
+  stopped `ring_clk` 5 ns after `rst_n` rises (`make stopped-ring`).
 - Review rows V5 and V8: `make stopped-ring` measures the status reads
   after a core reset with `ring_clk` stopped (reset figures from the fifth
-  edge after the restart), and the engine test holds a diagonal on 0x0000
+  edge after a restart 300 ns or more after `rst_n` rises, from the
+  eleventh after a sooner one), and the engine test holds a diagonal on 0x0000
   without a clamp; no update can enter 0x0000 (engine page, Result and
   combiner).
 - The ECO's route after a stop on a pin without access point
   (`DRT-1231`): a new session with the pin's net routed too, 0 router
-  markers in r9, in place of routing every net again.
+  markers in r9 and r10, in place of routing every net again.
 - `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
   (30 passed).
-- CI time: `.ci/run` with an empty HOME on a clean checkout of 8f623e1
-  passed in 16.1 minutes while r9's ECO ran beside it (9e45ccb, alone:
-  11.7), within the aim of 20, since the landing checks place without the
+- CI time: `.ci/run` with an empty HOME on a clean checkout of 5e4aa63
+  passed in 10.6 minutes while r10's global routing ran beside it (8f623e1:
+  16.1 beside r9's ECO), within the aim of 20, since the landing checks place without the
   timing-driven mode (below).
 
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
 
-- `netlist_match` on r9's netlists (a row of `signoff/pending`): the IHP
-  netlist's Icarus run with the kit's models stalls after 2 carriers, and
-  the sky130 final netlist was not simulated by the script (Status).
-- Release 1.2: main's head passes the sign-off in r9, but the release run
-  (`signoff run signoff/ccic.toml --release`, about 50 minutes alone) was
-  not run on r9's build.
-- r9 is one make continued across commits from its ECO stage, not one
-  untouched run on a clean clone of one commit; a fresh `make signoff` of
-  this head on an empty build folder has not been run.
+- Release 1.2: main's head passes the sign-off in r10; the release run
+  (`signoff run signoff/ccic.toml --release`) on r10's build is reported
+  in Status.
 
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
@@ -319,9 +330,9 @@ floorplan at 8 threads the placement stage takes 1,331 s with the mode,
 judge constraints, macros, supplies, scan chains and taps, and pass on
 both placements; the timing-driven placement itself is exercised only by
 `make signoff`. A run of `.ci/run` with an empty HOME on a clean checkout
-of 8f623e1 passed in 16.1 minutes beside run r9's ECO (9e45ccb,
-alone: 11.7; b44759a, with the timing-driven placement: 26.0), against the
-aim of 20; the mutants of the bench and the cold-start sweep take most of it.
+of 5e4aa63 passed in 10.6 minutes beside run r10's global routing (8f623e1:
+16.1 beside r9's ECO; 9e45ccb, alone: 11.7; b44759a, with the timing-driven
+placement: 26.0), against the aim of 20; the mutants of the bench and the cold-start sweep take most of it.
 
 The whole sign-off, which rebuilds every stage that is out of date and then
 runs the checks:
@@ -425,13 +436,11 @@ and rumur for `make model`.
 | `doc/` | specification, interface, engine, sequencer, protocol, floorplan, accuracy, verification, integration notes, IHP reference, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The figures above come from run r9 unless a row names another run: the
-RTL, constraints and stages up to detailed routing of e73939c, and the ECO
-script of e2e6d16. Release 1.1 is run r6 (commit c22a916); release 1.0 is
-run r1 (ee73d5a brought forward to 5fe10fd). Commits after e2e6d16 change
-documents, records and tests only. main's head is not signed off, since
-`netlist_match` fails in r9 (Status), and release 1.1 is rebuilt from
-c22a916. Run
+The figures above come from run r10 unless a row names another run: the
+RTL, constraints and flow of e73939c, unchanged at main's head, whose later
+commits change tests, documents, records and the own scripts. Release 1.1
+is run r6 (commit c22a916); release 1.0 is run r1 (ee73d5a brought forward
+to 5fe10fd). Release 1.1 is rebuilt from c22a916. Run
 r7, `make signoff
 THREADS=8` on a clean clone of 449e1c3 (whose flow files are those of
 every later commit), rebuilt every stage into files equal byte for byte to
