@@ -1311,8 +1311,8 @@ every row on the mapping reads open.
        it. Done for the comment, which names the area script and the
        trials' result. The mapping stays, so the record's cell count does
        too.
-     - Sign-off ``record`` and ``make netlist-match`` on the next full run,
-       open
+     - Run r10 (release 1.2): the release run's ``record`` (16 of 16
+       items) and ``netlist_match`` pass
 
 The proof of U1 and the simulation of U6 ran on the RTL alone. The cell
 counts of m1, m2 and m3, their timing and the netlist checks named above

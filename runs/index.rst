@@ -743,7 +743,7 @@ standard-cell area as placed.
      - :doc:`repair-1`
    * - r10
      - 0e86771 (RTL, constraints and flow of e73939c)
-     - ``make signoff THREADS=8`` from an empty build folder, one make; sign-off: SIGNOFF PASS (29 passed), all seven own scripts pass
+     - ``make signoff THREADS=8`` from an empty build folder, one make; sign-off: SIGNOFF PASS (29 passed), all seven own scripts pass; release run: SIGNOFF PASS (30 passed), release 1.2
      - 80,198 (76,518)
      - +0.105
      - 0.00

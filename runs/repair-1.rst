@@ -323,3 +323,14 @@ head at 4 threads (SHA-256 957a3a9a...).
    netlist_match: sky130 in Icarus against out.hex, all 100 outputs match
    netlist_match: sky130 stream against the IHP stream, all 11254 outputs match
    netlist_match: PASS
+
+Release run on r10's build: ``signoff run signoff/ccic.toml --release -j 8
+--out build/signoff/ccic.release`` from 20:17 to 21:08, with only this
+record's short checks beside it, on the files of 735a904:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ccic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+r10 with this release run is release 1.2.

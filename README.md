@@ -21,12 +21,15 @@ left out of the picture.
 
 ## Status
 
-**main's head is signed off: run r10, one `make signoff` from an empty
-build folder on the RTL, constraints and flow of e73939c (unchanged since),
-gives `SIGNOFF PASS ccic: 29 passed`, the IHP reference passes its 7
-checks, and all seven own scripts pass, so `make signoff` exits with 0.
-Release 1.1 (run r6, commit c22a916) is the last release whose release run
-(`--release`) has passed.**
+**Release 1.2 is run r10, whose design files are main's head's (the
+scripts and documents of 735a904; later commits change documents, records
+and the pending list only):
+one `make signoff` from an empty build folder on the RTL, constraints and flow of
+e73939c (unchanged since) gives `SIGNOFF PASS ccic: 29 passed`, the IHP
+reference passes its 7 checks, and all seven own scripts pass, so `make
+signoff` exits with 0; the release bars then pass on the same build
+(`SIGNOFF PASS ccic: 30 passed`). Release 1.1 was run r6, commit
+c22a916.**
 
 The commits after c22a916 change the netlist twice. 77b43d1 registers the
 engine's clock-gate enables a cycle ahead (design review H1), with a proof
@@ -76,6 +79,14 @@ reference netlist is the same file (SHA-256 957a3a9a...). In r9
 synchronous reset out of X, which the script now handles by giving such
 flops random start values (`runs/repair-1.rst`, Cause of the netlist_match
 miss).
+
+The release bars pass on r10's build: `signoff run signoff/ccic.toml
+--release -j 8 --out build/signoff/ccic.release`, from 20:17 to 21:08
+with nothing else heavy on the machine, ends in `SIGNOFF PASS ccic: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, `record` included
+(16 of 16). To rebuild release 1.2, check out 735a904 or a later commit
+of main in a clean clone with an empty build folder and run `make signoff
+THREADS=8`.
 
 Every figure in the targets table below comes from r10 unless its row names
 another run; `runs/signoff.csv` is r10's. Release 1.0 was run r1 (sign-off
@@ -229,8 +240,8 @@ Closed:
 - The ECO's route after a stop on a pin without access point
   (`DRT-1231`): a new session with the pin's net routed too, 0 router
   markers in r9 and r10, in place of routing every net again.
-- `signoff run signoff/ccic.toml --release` on r6's build: SIGNOFF PASS
-  (30 passed).
+- `signoff run signoff/ccic.toml --release` on r10's build (release 1.2)
+  and on r6's (release 1.1): SIGNOFF PASS (30 passed).
 - CI time: `.ci/run` with an empty HOME on a clean checkout of 5e4aa63
   passed in 10.6 minutes while r10's global routing ran beside it (8f623e1:
   16.1 beside r9's ECO), within the aim of 20, since the landing checks place without the
@@ -239,9 +250,6 @@ Closed:
 Open (`cell_count` is a row of `signoff/pending`; the others are not checks
 of the sign-off):
 
-- Release 1.2: main's head passes the sign-off in r10; the release run
-  (`signoff run signoff/ccic.toml --release`) on r10's build is reported
-  in Status.
 
 - Accuracy: the canceller trains P on carriers that contain the wanted
   signal, so it is worse than maximal-ratio combining at 0, 20 and 30 dB
@@ -261,7 +269,7 @@ of the sign-off):
   because the kit's `fa_1` takes 1.0 to 1.2 ns a tree level at ss and the
   speed script maps every unit's paths deeper (engine page, Mapping). A
   tree of adder cells would need a lane stage more, with a new slot table
-  and update-loop margin. Release 1.2 is not made.
+  and update-loop margin.
 - The earlier stimulus of `limits_zero_x` reached one condition that no
   bench case reaches now (a diagonal entering the top code with E of 64
   before rounding), and the locked testbench runs no case it does not name
